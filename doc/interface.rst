@@ -1,0 +1,272 @@
+Staysail-CHAN interface
+=======================
+
+This is what the block shows at its ports and in its registers. Together with
+the specification's arithmetic (doc/plan.rst) it is enough to predict every
+output bit.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``west_i[15:0]``, ``west_q[15:0]``
+     - in
+     - clk_div2
+     - input sample, two's complement
+   * - ``west_valid``
+     - in
+     - clk_div2
+     - sample present this cycle
+   * - ``west_block``
+     - in
+     - clk_div2
+     - first sample of a half-block (checked, see below)
+   * - ``east_i0``, ``east_q0``, ``east_i1``, ``east_q1`` (16 bits each)
+     - out
+     - clk_div4
+     - lane 0 (mid sample) and lane 1 (on-time sample)
+   * - ``east_tag[2:0]``
+     - out
+     - clk_div4
+     - carrier number of the beat
+   * - ``east_valid[1:0]``
+     - out
+     - clk_div4
+     - bit n high when lane n holds a sample
+   * - ``east_block``
+     - out
+     - clk_div4
+     - first beat of a carrier's block
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr[9:0]``, ``cfg_wdata[31:0]``
+     - in
+     - clk_cfg
+     - register request
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - clk_cfg
+     - acknowledge and read data
+   * - ``clk_core``
+     - in
+     -
+     - 1.0625 GHz reference
+   * - ``div_sync``
+     - in
+     - clk_core
+     - divider phase pulse
+   * - ``clk_cfg``
+     - in
+     -
+     - 200 MHz register clock, asynchronous to clk_core
+   * - ``rst_n``
+     - in
+     - async
+     - datapath reset (clk_core, clk_div2, clk_div4), active low
+   * - ``rst_cfg_n``
+     - in
+     - async
+     - register port reset (clk_cfg side), active low
+   * - ``scan_clk``, ``test_mode``, ``scan_en``
+     - in
+     -
+     - test clock, test mode, scan shift enable
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - scan_clk
+     - 16 scan chains
+
+Every port is registered right behind the pin. ``scan_out`` reads 0 in the RTL and
+is joined to the chains when scan is inserted.
+
+Divided clocks
+--------------
+
+clk_div2 and clk_div4 are made on the block from clk_core by a two-bit counter,
+and their rising edges coincide with clk_core rising edges. A ``div_sync`` pulse
+sampled high at clk_core edge t says that edge t+1 is a common rising edge of
+both divided clocks. A pulse that agrees with the counter changes nothing. A
+pulse that disagrees re-phases the counter if the reset registers of all three
+datapath domains are asserted at that time, and is otherwise ignored and sets
+the sticky status bit ``PHASE_ERROR``. The divided clocks run during reset.
+
+West port
+---------
+
+A sample is taken on every clk_div2 edge where ``west_valid`` is high and the
+clk_div2 domain is out of reset. Gaps in ``west_valid`` are allowed anywhere; they
+only delay the following blocks. The front end must not deliver more than one
+sample per clk_div2 cycle on average over a block, which it cannot anyway.
+
+East port
+---------
+
+The east port sends each enabled carrier's kept samples of each block as
+N_c/4 beats, in the order of the carriers' start slots. The beats of one carrier
+are consecutive clk_div4 cycles. Between carriers there may be idle cycles with
+``east_valid`` at 0; at full load (all 1,024 slots used) there are none in a
+block.
+
+Register port
+-------------
+
+The port is a four-phase handshake on clk_cfg:
+
+1. The master sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises ``cfg_req``.
+   It holds all four until ``cfg_ack`` is high.
+2. The block performs the access once, in clk_core, and raises ``cfg_ack``. For
+   a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+3. The master lowers ``cfg_req``. The block then lowers ``cfg_ack``.
+4. The master may raise ``cfg_req`` again once ``cfg_ack`` is low.
+
+An access takes about ten clk_cfg cycles from request to acknowledge, since both
+directions pass a two-flop synchronizer. ``cfg_rdata`` reads 0 while ``cfg_ack``
+is low.
+
+Registers
+---------
+
+Addresses are 32-bit word addresses on ``cfg_addr``. Reset values are 0 unless
+stated, after the datapath reset. Unused bits read 0, writes to them are
+ignored, and unmapped addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000–0x1FF
+     - ``WEIGHT``
+     - R/W
+     - word a holds slot 2a in [15:0] and slot 2a+1 in [31:16]; each slot is
+       {carrier[2:0], weight[12:0]}
+   * - 0x200 + 4c
+     - ``DESC[c]``
+     - R/W
+     - [0] enable, [1] loop enable, [6:4] size (N_c = 2^(4+size)),
+       [17:8] centre bin k_c, [29:24] start slot / 16
+   * - 0x201 + 4c
+     - ``TAU[c]``
+     - R
+     - [23:0] τ, Q1.23 subband samples
+   * - 0x202 + 4c
+     - ``TRACK[c]``
+     - R
+     - [15:0] slip count, [16] lock
+   * - 0x203 + 4c
+     - ``ERROR[c]``
+     - R
+     - [23:0] the carrier's last block error E
+   * - 0x220
+     - ``LOOP_GAIN``
+     - R/W
+     - [4:0] kp, [12:8] ki (shift gains)
+   * - 0x221
+     - ``LOCK_LEVEL``
+     - R/W
+     - [23:0] lock threshold on |E|
+   * - 0x222
+     - ``LOCK_BLOCKS``
+     - R/W
+     - [7:0] blocks below the threshold to set lock
+   * - 0x230
+     - ``STATUS``
+     - R, write 1 to clear
+     - [0] ``ALIGN_ERROR``, [1] ``PHASE_ERROR``
+   * - 0x231
+     - ``MISMATCH``
+     - R, any write clears
+     - [15:0] slots whose weight entry names another carrier
+   * - 0x232
+     - ``PASS_COUNT``
+     - R
+     - [15:0] weighting passes begun since reset
+
+The weight table is not reset. The slip count wraps at 16 bits and counts net
+slips (see the specification's timing loop).
+
+Weight writes
+~~~~~~~~~~~~~
+
+The table's 64-bit words have no write mask, so a write goes through a 64-bit
+staging register. A write to an even address loads the staging register's low
+half and changes nothing else. A write to an odd address 2w+1 loads the high half
+and commits the whole staging register to table word w (slots 4w to 4w+3). A lone
+odd write therefore commits whatever low half is staged, which after reset is 0.
+A read of ``WEIGHT`` returns the table word's half, not the staging register.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Weight commit to word w during a weighting pass
+     - The pass uses the new word if the commit lands before the pass reads
+       word w, else the old one; the next pass uses the new one. Which of the
+       two is free: the commit time is not visible at the port.
+   * - Descriptor write against the start of a pass
+     - The shadow copy at the start of a pass takes all descriptors as they are
+       in that cycle. A write whose acknowledge rises before ``PASS_COUNT``
+       changes applies to the pass after the one counted. Software that needs a
+       known pass reads ``PASS_COUNT`` before and after the write.
+   * - A register access at datapath reset entry
+     - An access whose clk_core part has begun completes and is acknowledged
+       exactly once. One that has not begun waits until the datapath leaves
+       reset. A write that completes during reset entry may be overwritten by
+       the reset.
+   * - A register access in the first cycle after a reset
+     - Performed normally.
+   * - SRAM read and write of one address in one cycle
+     - Never issued by the design.
+   * - ``LOOP_GAIN`` or ``LOCK_*`` written while a loop update runs
+     - The update takes the values as they stand when the carrier's last beat
+       passes.
+
+Resets
+------
+
+``rst_n`` and ``rst_cfg_n`` are asynchronous, active low, and reach only two-flop
+synchronizers. Every other flop has a synchronous reset. A domain is in reset
+while its reset register is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Enters reset after the pin falls
+     - Leaves reset after the pin rises
+   * - clk_core
+     - 3 clk_core edges
+     - 3 clk_core edges
+   * - clk_div2
+     - next clk_div2 edge after clk_core entered
+     - next clk_div2 edge after clk_core left
+   * - clk_div4
+     - next clk_div4 edge after clk_core entered
+     - next clk_div4 edge after clk_core left
+   * - clk_cfg side of the port
+     - 3 clk_cfg edges
+     - 3 clk_cfg edges
+
+The clk_core reset register stays asserted until both divided-clock reset
+registers have been seen asserted, so a short pulse on ``rst_n`` resets all three
+domains together.
+
+In reset: west samples are dropped; ``east_valid`` is 0; the register file
+takes its reset values, no register access begins, and ``PASS_COUNT`` restarts.
+The block count restarts, so the first block after reset needs 1,024 new samples.
+Each carrier's τ, integ, slopes, run count and slip count return to 0.
+
+While ``rst_cfg_n`` is low the clk_cfg side of the port ignores ``cfg_req``,
+``cfg_ack`` is 0, and the register file in clk_core keeps its contents. An access
+whose clk_core part has begun still completes in the register file, but is not
+acknowledged.

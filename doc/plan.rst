@@ -1,0 +1,523 @@
+Staysail-CHAN specification
+===========================
+
+Staysail-CHAN is one channelizer block of a satellite gateway receiver. It takes one
+complex sample stream of 531.25 Msample/s on its west edge, splits it into up to
+eight carriers with an overlap-save filter bank of 1,024 points and 50% overlap,
+corrects each carrier's symbol timing, and hands two complex samples per
+clk_div4 cycle to the carrier equalizers on its east edge. It is one flat level,
+top module ``chan``, in ASAP7 at 1.0625 GHz, with 18 SRAM macros.
+
+The register map, the port behaviour and the reset behaviour are in the interface
+specification (doc/interface.rst). This document defines what the block computes,
+bit for bit, and how it is built.
+
+Data flow
+---------
+
+One block is 512 new samples. It takes 1,024 clk_core cycles, and every stage
+below runs at exactly that rate when the carriers fill all 1,024 slots, so no
+stage stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Clock
+     - Rate
+   * - Input stage, overlap buffer write
+     - ``chan_input``
+     - clk_div2
+     - 1 sample per cycle
+   * - Overlap buffer read
+     - ``chan_input``
+     - clk_core
+     - 1 sample per cycle, 1,024 per block
+   * - Forward FFT, 1,024 points, radix-2² SDF
+     - ``chan_fft``
+     - clk_core
+     - 1 bin per cycle
+   * - Spectrum ping-pong, bit-reversed to natural order
+     - ``chan_spectrum``
+     - clk_core
+     - 1 bin per cycle
+   * - Slot weighting, phase ramp, CORDIC rotator
+     - ``chan_weight``, ``chan_phase_ramp``, ``chan_cordic``
+     - clk_core
+     - 1 slot per cycle
+   * - Subband IFFT, 16 to ``IFFT_MAX_POINTS`` points
+     - ``chan_ifft``
+     - clk_core
+     - 1 bin per cycle
+   * - Output reorder, keeps half of each output block
+     - ``chan_reorder``
+     - clk_core write, clk_div4 read
+     - 2 samples per clk_div4 cycle
+   * - Gardner detector and loop filter, 8 carriers
+     - ``chan_timing``
+     - clk_div4
+     - 1 beat per cycle
+   * - Output packer
+     - ``chan_packer``
+     - clk_div4
+     - 1 beat per cycle
+   * - Register port
+     - ``chan_regs``
+     - clk_cfg and clk_core
+     - one access per handshake
+   * - Divider, clock muxes, reset synchronizers
+     - ``chan_clocks``
+     - clk_core
+     -
+
+Number formats
+--------------
+
+Every complex sample is 16-bit two's complement I and Q. Where a sample is
+packed into a word, I takes the low 16 bits and Q the high 16 bits
+(``{q, i}``). Shifts written ``>>>`` are arithmetic and round toward minus
+infinity. ``sat16(v)`` clamps v to [−32,768, 32,767]. ``wrapN(v)`` keeps the low
+N bits of v as a signed number.
+
+Blocks and half-blocks
+----------------------
+
+The west samples are counted from the end of the datapath reset. Samples 512h to
+512h+511 form half-block h. Block b is the 1,024 samples of half-blocks b and b+1,
+in arrival order, so the first block after reset is block 0 and needs 1,024
+samples. Block b's parity is b mod 2.
+
+A sample that arrives with ``west_block`` high must be the first sample of a
+half-block. If it is not, or if the first sample of a half-block arrives with
+``west_block`` low, the sticky status bit ``ALIGN_ERROR`` is set. The sample
+is used all the same, and the count is never changed by ``west_block``; only a
+datapath reset realigns it.
+
+Forward FFT
+-----------
+
+Block b's samples x[0..1023] are transformed by a 1,024-point decimation-in-
+frequency FFT built from five radix-2² stage pairs. A pair works on frames of L
+points (L = 1,024, 256, 64, 16, 4 for pairs 1 to 5) and each frame is handled
+alone:
+
+1. First stage (butterfly I). For p in 0 to L/2−1, with a = y[p] and
+   b = y[p+L/2]: y[p] = (a+b) >>> 1 and y[p+L/2] = (a−b) >>> 1, per component,
+   computed with 17 bits.
+2. Second stage (butterfly II). In each half h of the frame (h = 0, 1), for p in
+   0 to L/4−1, with a = y[hL/2+p] and b = y[hL/2+p+L/4]: in half 1, b is first
+   multiplied by −j, that is (b_i, b_q) becomes (b_q, −b_i), computed with 17 bits.
+   Then y[hL/2+p] = (a+b) >>> 1 and y[hL/2+p+L/4] = (a−b) >>> 1.
+3. Twiddle (pairs 1 to 4 only). The frame's quarter t (t = 0..3) at offset p is
+   multiplied by W⁻(L, p·r(t)), where r(0)=0, r(1)=2, r(2)=1, r(3)=3, with the
+   product rule below.
+
+The next pair then works on frames of L/4, which are the quarters of this pair's
+frames. After pair 5 the output position j holds bin k = bitrev10(j), so the FFT
+delivers bins in bit-reversed order, one per clk_core cycle. Each stage divides
+by two, so a full-scale tone of amplitude A leaves a bin of magnitude about A.
+
+Twiddles are 16-bit with 1.0 as 16,384::
+
+   W⁻(L, e) = ( round(16384·cos(2πe/L)), −round(16384·sin(2πe/L)) )
+   W⁺(L, e) = ( round(16384·cos(2πe/L)),  round(16384·sin(2πe/L)) )
+
+where round() rounds half away from zero (no argument in use lies on a half). The
+product of a sample x and a twiddle w is::
+
+   re = sat16((x_i·w_i − x_q·w_q + 8192) >>> 14)
+   im = sat16((x_i·w_q + x_q·w_i + 8192) >>> 14)
+
+with w = (w_i, w_q) as the cos and sin parts above. The tables are generated by
+scripts/gen_twiddles.py into rtl/chan_twiddle_rom.sv and tb/chan_twiddle_pkg.sv.
+
+Spectrum banks
+--------------
+
+Bin k of block b is written to bank (b mod 2), word k mod 256, lane k div 256
+(lane q at bits 32q+31 down to 32q). The four bins of one word leave the FFT in
+four consecutive cycles (positions 4w to 4w+3 give word bitrev8(w)), so they are
+gathered and written as one word.
+
+Carriers and slots
+------------------
+
+A weighting pass runs over slots 0 to 1,023 of one block, one slot per cycle,
+and starts once the block's spectrum is complete. At the start of each pass the
+eight carrier descriptors are copied into shadow registers, and the pass counter
+(``PASS_COUNT``) increments; a descriptor written later applies from the next
+pass.
+
+Descriptor c gives an enable, a size N_c = 2^(4+size) (16 to ``IFFT_MAX_POINTS``),
+a centre bin k_c and a start slot S_c (a multiple of 16). Slot s belongs to
+carrier c when c is enabled and S_c ≤ s < S_c + N_c. If several enabled carriers
+claim a slot, the lowest-numbered one takes it. A carrier whose range passes slot
+1,023, or whose size exceeds ``IFFT_MAX_POINTS``, is treated as disabled. A slot
+that no carrier takes is idle and produces no sample. Carriers keep their slots
+when a neighbour is resized or disabled, so software can move one carrier without
+touching the others.
+
+For slot s of carrier c, m = s − S_c and the bin offset is o = m for m < N_c/2,
+else m − N_c, so that DC comes first. The spectrum is read at bin
+(k_c + o) mod 1,024.
+
+Weighting
+---------
+
+The weight table holds one 16-bit entry per slot, four to a 64-bit word: bits
+[12:0] are the weight (unsigned, 4,096 = 1.0) and bits [15:13] the carrier
+number. If the entry's carrier number differs from the carrier that owns the
+slot, the slot's weight is taken as 0 and the 16-bit counter ``MISMATCH``
+increments (it saturates). Idle slots are not counted.
+
+The weighted sample is v = (bin·w) >>> 12 per component, 17 bits.
+
+The rotator's gain K = 1.64676 is not corrected anywhere else, so weights
+are stored divided by K: a unit passband weight is 2,487. With full-scale bins,
+weights above 4,974 can overflow the rotator's 18-bit range, which wraps.
+
+Phase ramp
+----------
+
+Each carrier has a 24-bit phase accumulator (2^24 = one turn). Its value at the
+carrier's slot with offset o is::
+
+   phase(o) = o·(slope_c − 2^22) + h   (mod 2^24)
+
+where slope_c is the carrier's slope for this block (Timing loop), h is 2^23 on
+odd blocks when k_c is odd and 0 otherwise. The term −2^22 is a fixed quarter
+turn per bin, which delays the subband output by N_c/4 samples: the filters are
+zero-phase and about N_c/2 samples long, so without it the kept half would
+contain wrapped (circular) output. The h term removes the (−1)^(k_c·b) rotation
+that the 512-sample hop leaves on an odd centre bin.
+
+In hardware the accumulator loads h at m = 0, steps by (slope_c − 2^22) each slot,
+and loads h − (N_c/2)·(slope_c − 2^22) at m = N_c/2 (a shift of the step, since
+N_c is a power of two).
+
+Rotator
+-------
+
+The rotator multiplies v by e^(j·2π·phase/2^24) with a CORDIC of 16 iterations
+on 18-bit data:
+
+1. Quadrant: q = ((phase + 2^21) >> 22) mod 4, and z = wrap24(phase − q·2^22),
+   which lies in [−2^21, 2^21). (x, y) = (v_i, v_q) rotated by q quarter turns:
+   q=1 gives (−y, x), q=2 (−x, −y), q=3 (y, −x).
+2. For i = 0 to 15: if z ≥ 0, x' = x − (y >>> i), y' = y + (x >>> i),
+   z' = z − A_i; otherwise x' = x + (y >>> i), y' = y − (x >>> i), z' = z + A_i.
+   x and y are wrap18, z is wrap24.
+3. Output (sat16(x), sat16(y)).
+
+A_i = round(atan(2^−i)·2^24/(2π)): 2097152, 1238021, 654136, 332050, 166669,
+83416, 41718, 20860, 10430, 5215, 2608, 1304, 652, 326, 163, 81.
+
+Subband IFFT
+------------
+
+Each carrier's N_c rotated samples X[0..N_c−1], in slot order, go through an
+N_c-point inverse FFT with no scaling. It is built as the forward FFT, with these
+changes:
+
+- Sums and differences are saturated, not halved: y = sat16(a+b), sat16(a−b).
+- Butterfly II multiplies by +j: (b_i, b_q) becomes (−b_q, b_i), before
+  saturation of the sum.
+- Twiddles are W⁺.
+- When log2(N_c) is odd, the first stage is a single radix-2 stage on the whole
+  frame (L = N_c): y[p] = sat16(a+b), y[p+N_c/2] = (sat16(a−b))·W⁺(N_c, p) for p in
+  0 to N_c/2−1, and radix-2² pairs follow on frames of N_c/2, N_c/8, ... down to 4.
+  When log2(N_c) is even, radix-2² pairs run from L = N_c down to 4.
+
+The output in position j is sample n = bitrev(j) over log2(N_c) bits. The
+block keeps the last half in natural order, n = N_c/2 to N_c−1, which are the odd
+positions j. Every carrier leaves the IFFT a fixed latency after it enters, and
+a stage whose frame is larger than the carrier passes it through its delay line
+with the butterfly and twiddle idle.
+
+East port
+---------
+
+Carrier c's kept samples n = N_c/2 to N_c−1 of block b go out in natural order,
+two per beat: beat i carries sample N_c/2+2i in lane 0 (``east_i0``, ``east_q0``)
+and sample N_c/2+2i+1 in lane 1 (``east_i1``, ``east_q1``), so a carrier gives
+N_c/4 beats per block. ``east_tag`` is the carrier number, both ``east_valid``
+bits are high, and ``east_block`` is high on the carrier's first beat of the
+block. Carriers go out in slot order, each as soon as its IFFT output is
+complete. Beats without data have ``east_valid`` low; the other east outputs
+then hold their last values.
+
+Timing loop
+-----------
+
+Each beat is one symbol at two samples per symbol: lane 0 is the mid sample and
+lane 1 the on-time sample. The Gardner error of beat k of carrier c is::
+
+   e_k = mid_i·(on_i − prev_i) + mid_q·(on_q − prev_q)
+
+where prev is the on-time sample of the carrier's previous beat, also across
+blocks (0 after reset). The products are exact. The carrier's block error is
+E = (Σ e_k) >>> 16 over its beats of the block, kept as 24 bits (wrap24).
+
+After the carrier's last beat the loop filter runs, with the shift gains kp and
+ki from ``LOOP_GAIN``, if the descriptor's loop enable was set for that block::
+
+   integ ← wrap24(integ + (E >>> ki))
+   t     ← τ + (E >>> kp) + integ            (exact)
+   τ     ← wrap24(t)
+
+τ is the carrier's delay in subband samples, Q1.23 (2^23 is one sample), so it
+is kept modulo one symbol in [−1, +1). A positive error means the symbols are
+sampled late, and τ grows. When t leaves [−2^23, 2^23) the delay wraps by one
+symbol, which repeats or skips one symbol at the next block boundary. The
+slip counter then changes: it increments on a wrap, unless the previous wrap of
+the same carrier was in the other direction and no more than eight of the
+carrier's blocks ago, in which case it decrements (the two slips cancel).
+
+The new slope is slope_c = wrap24((−2·τ) >>> log2(N_c)), in turns·2^24 per bin.
+It is stored under the block's parity, and the weighting pass of block b uses the
+slope stored under parity b mod 2, so the correction measured in block b applies
+from block b+2 exactly. Slopes start at 0.
+
+Lock: each block whose |E| is below ``LOCK_LEVEL`` increments the carrier's run
+count (it saturates at 255), and a block at or above the level clears it. The
+carrier's lock bit is set while the run count is at least ``LOCK_BLOCKS``.
+
+With the loop enable clear, τ, integ, the slope and the counters hold, but prev
+is still updated.
+
+Latency budget of the loop
+--------------------------
+
+Take carrier c's first slot s_c in block b. With fixed-latency IFFT stages its
+IFFT output is complete N_c + N_max + P cycles later, where P is about 100 cycles
+of pipeline. The packer serves carriers in slot order at the rate the slots
+arrive, so c's last beat leaves at most 3·N_max + P after s_c, the worst case
+being a small carrier queued behind the largest one. The Gardner sum, the loop
+filter and the crossing into clk_core add under 20 cycles. The slope is therefore
+ready 3·N_max + 120 cycles after s_c: 888 at 256 points and 1,656 at 512. Carrier
+c's first slot in block b+2 comes at least 2,048 cycles after s_c.
+
+Memories
+--------
+
+All memories are the kit's fakeram macros, used only inside the wrappers
+``chan_sram_1r1w`` (fakeregfile, separate write and read clocks, bit write mask)
+and ``chan_sram_1rw`` (fakeram, one port, no mask). Their Liberty views are
+typical only, so sign-off derates them by 10% and every figure that rests on them
+is an estimate. Clock-to-output is 218 ps and setup and hold are 50 ps in that
+view, so every read is registered in a flop at the macro's pins before any logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+     - Write clock
+     - Read clock
+   * - ``u_input/u_ovl0`` to ``u_ovl3``
+     - fakeregfile_128x64
+     - overlap buffer, 1,024 samples, two per word
+     - clk_div2
+     - clk_core
+   * - ``u_fft/u_dl1a``, ``u_fft/u_dl1b``
+     - fakeregfile_128x64
+     - FFT stage 1 delay line (512 samples)
+     - clk_core
+     - clk_core
+   * - ``u_fft/u_dl2``
+     - fakeregfile_128x64
+     - FFT stage 2 delay line (256)
+     - clk_core
+     - clk_core
+   * - ``u_fft/u_dl3``, ``u_fft/u_dl4``
+     - fakeregfile_64x64
+     - FFT stage 3 (128, two per word) and stage 4 (64) delay lines
+     - clk_core
+     - clk_core
+   * - ``u_spectrum/u_bank0``, ``u_bank1``
+     - fakeram_256x128
+     - spectrum ping-pong, one block each
+     - clk_core
+     - clk_core
+   * - ``u_weight/u_table``
+     - fakeram_256x64
+     - weight table, four slots per word
+     - clk_core
+     - clk_core
+   * - ``u_ifft/u_dl1``, ``u_ifft/u_dl2``
+     - fakeregfile_64x64
+     - IFFT stage 1 (128, two per word) and stage 2 (64) delay lines
+     - clk_core
+     - clk_core
+   * - ``u_reorder/u_buf0`` to ``u_buf3``
+     - fakeregfile_128x64
+     - output reorder, two halves of 512 samples by block parity
+     - clk_core
+     - clk_div4
+
+The remaining FFT and IFFT delays (63 samples each) are flip-flops. The overlap
+buffer holds exactly two half-blocks and each spectrum bank exactly one block, so
+both have windows of a few cycles. The input stage holds each half-block's first
+word in a register until the FFT's read has passed it, and the weighting pass of
+a block starts a fixed, short time after the bank's last write. Both rules are
+asserted in the RTL. The design never reads and writes one SRAM address in the
+same cycle.
+
+The sizing parameter ``IFFT_MAX_POINTS`` is 256, and 128 and 512 are accepted. At
+512 the IFFT gains a 256-sample delay line (one more fakeregfile_128x64) and at
+128 it loses the 64-sample one.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Setup uncertainty
+     - Hold uncertainty
+   * - clk_core
+     - 941.176 ps
+     - port ``clk_core``, south edge
+     - 30 ps
+     - 10 ps
+   * - clk_div2
+     - 1,882.353 ps
+     - divider in ``chan_clocks``
+     - 50 ps
+     - 10 ps
+   * - clk_div4
+     - 3,764.706 ps
+     - divider in ``chan_clocks``
+     - 100 ps
+     - 10 ps
+   * - clk_cfg
+     - 5,000 ps
+     - port ``clk_cfg``, south edge
+     - 150 ps
+     - 10 ps
+   * - scan_clk
+     - 10,000 ps
+     - port ``scan_clk``, south edge
+     - 150 ps
+     - 10 ps
+
+The divider is a two-bit counter on clk_core. Each divided clock is the inverted
+output of a divider flop, then a clock mux that selects scan_clk in test mode.
+ASAP7 has no mux cell, so ``chan_clock_mux`` is an AO22 with its select decoded
+by an inverter. clk_div2 and clk_div4 are defined as generated clocks on those
+mux outputs, since the tree builder fails on a clock defined at a register's
+own output. clk_core and clk_cfg pass through matching muxes, so every domain
+sees the same gate at its root.
+
+The block has two modes. In ``func``, test_mode and scan_en are 0. In ``shift``
+both are 1, every domain root is on scan_clk, and the divider flops are in the
+chains. clk_cfg is asynchronous to the other three clocks. clk_core, clk_div2 and
+clk_div4 are timed against each other on all six launch and capture pairs, with
+no false path or clock group between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - clk_div2 input stage
+     - clk_core read side
+     - overlap buffer macro, write count register to register, timed
+   * - clk_core IFFT side
+     - clk_div4 packer
+     - output reorder macro, carrier queue pointers register to register, timed
+   * - clk_div4 loop filter
+     - clk_core phase ramp
+     - slope registers sampled at the carrier's first slot, timed
+   * - clk_core register file
+     - clk_div4
+     - loop gains and lock settings, timed
+   * - clk_div4 loop state
+     - clk_core register file
+     - τ, track and error read back, timed
+   * - clk_core reset register
+     - clk_div2, clk_div4 reset registers
+     - timed, fixed release order
+   * - clk_cfg request
+     - clk_core
+     - two-flop synchronizer on the request, address and data held and qualified
+   * - clk_core done
+     - clk_cfg
+     - two-flop synchronizer on done, read data held and qualified
+
+Every clk_cfg crossing is bounded by ``set_max_delay -ignore_clock_latency`` of
+one clk_core period, with ``set_false_path -hold``.
+
+Timing budget of a stage
+------------------------
+
+At the SS corner (0.63 V, 100 C) a clk_core stage has about 700 ps of logic: the
+941 ps period, less 30 ps of uncertainty, about 80 ps of scan flop clock-to-output
+and setup, about 35 ps of 5% derate on the data path and about 30 ps on the two
+clock paths, and about 60 ps of wire between placed cells. So a 16 × 16 product
+takes two stages and its carry-propagate add a third, the rotator does two CORDIC
+iterations a stage, and every SRAM read and every port is registered at once. The
+phase accumulator is the one single-cycle loop (a 24-bit add and a load mux), and
+its step and load values are computed in earlier stages.
+
+Placed timing at SS must come within 5% of each period before routing work
+starts. Standard cells are LVT and RVT, with SLVT at most 35% of cells, clock
+cells included.
+
+Clock trees
+-----------
+
+The trees start at the south centre, where ``clk_core`` enters. The targets at SS
+are 350 ps of insertion delay to every clk_core sink and 420 ps to every divided
+sink (the divider's clock-to-output included), and 80 ps of skew within each
+domain and between clk_core and a divided clock at crossing registers.
+
+The kit's cells set the budget. The divider flop is a scan flop with only a QN
+output, and each clock mux is an AO22. With RVT clock cells a clk_core path reaches
+about 356 ps, a divided path 461 ps, and the crossing skew 105 ps. So the divider
+flops, the four muxes and the root and tree buffers are SLVT, set by script
+(about 1,000 cells, 2% of the SLVT cap). That leaves about 30 ps for the mux and
+28 ps for the root, a clk_core tree of about 250 ps (under 310 ps in all), and for
+the divided clocks about 68 ps of divider, 38 ps of mux and a tree padded to match
+clk_core at the crossing registers (about 350 ps in all). The divider flops are
+clock-generation cells: they count in the divided clocks' insertion delay and are
+left out of clk_core's skew.
+
+SRAM clock pins are taken off the macro tree and hung on their own domain's tree,
+because the tree builder otherwise puts all macros on one branch that arrives far
+from the flops. Clock nets use upper layers with a double-width, double-spacing
+rule.
+
+In ``shift`` every domain runs on scan_clk and the divided branches skip the
+divider, so they lead clk_core by 50 to 80 ps. A chain crosses from one branch to
+another only through a lockup latch (DLLx1), and hold in ``shift`` is repaired
+and signed off at FF like ``func``.
+
+Test
+----
+
+Scan is full. Every flop, the divider flops included, becomes an SDFHx1 after
+the floorplan, and 16 chains are stitched by location after global placement.
+Each synchronizer's first stage is stitched to its own second stage, and no chain
+ends on a first stage. Clock gates are ICG cells behind ``chan_clock_gate``, with
+the test enable tied to scan_en. They gate the register file, the carriers' loop
+state registers and the four-bin gather registers. No FFT or IFFT stage is gated.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
+block's supply pins. M8 and M9 belong to the SoC. We estimate 33 mW for the cells
+and 27 mW for the SRAMs (1.5 mW each), about 86 mA per rail at 0.7 V, or
+2 W/mm². The requirement of 3% static drop per rail holds at the cells, and the
+SoC's M8 and M9 grid and bumps add their drop to ours. The block therefore takes
+1% (7 mV) from its feed points to every cell, and leaves 2% to the SoC, which
+the integration notes state with the feed assumption. We assume the SoC crosses
+our M7 straps with an M8 strap of each rail every 30 µm, and the sign-off feed
+points are those crossings.
