@@ -1,0 +1,43 @@
+# chan on ASAP7, for OpenROAD-flow-scripts run from the project root
+
+export DESIGN_NAME = chan
+export PLATFORM = asap7
+
+# Libraries
+# LVT first: it gives the taps, ties and fill. SLVT is there for the clock
+# cells that scripts pick, and repair is kept off it.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_MASTERS = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform's barred cells, the x4 flops that have no scan twin, and SLVT.
+# The platform sets this list itself, so only override keeps ours.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
+
+# Synthesis
+export SYNTH_NETLIST_FILES = build/synth/chan.v
+export SDC_FILE = constraints/chan_func.sdc
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export IO_CONSTRAINTS = flow/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = flow/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
