@@ -108,8 +108,10 @@ East port
 The east port sends each enabled carrier's kept samples of each block as
 N_c/4 beats, in the order of the carriers' start slots. The beats of one carrier
 are consecutive clk_div4 cycles. Between carriers there may be idle cycles with
-``east_valid`` at 0; at full load (all 1,024 slots used) there are none in a
-block.
+``east_valid`` at 0. At full load (all 1,024 slots used) a gap can appear in the
+first blocks after reset or after a change of carrier sizes, where a carrier
+follows a smaller one; the backlog it leaves then absorbs later differences, and
+there are no further gaps.
 
 Register port
 -------------
