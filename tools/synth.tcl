@@ -45,7 +45,7 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+synthesize -stages $out_dir/stages
 
 # Netlist and reports
 write_netlist -flat -paths $out_dir/chan.v
