@@ -16,7 +16,7 @@ each divide the same PLL clock on their own, and ``div_sync`` tells the block
 where their common rising edge is: a one-cycle pulse on clk_core in the cycle
 before an edge where both divided clocks rise. The block takes the phase only
 while its datapath is in reset, so the top pulses ``div_sync`` at least once
-while ``rst_n`` is low (and at least six clk_core cycles before it rises). A
+while ``rst_n`` is low, no earlier than seven clk_core cycles after it falls. A
 pulse that disagrees in traffic is ignored and flagged in ``STATUS``.
 
 ``clk_cfg`` is asynchronous to the other clocks. ``scan_clk`` is used only in

@@ -90,9 +90,13 @@ clk_div2 and clk_div4 are made on the block from clk_core by a two-bit counter,
 and their rising edges coincide with clk_core rising edges. A ``div_sync`` pulse
 sampled high at clk_core edge t says that edge t+1 is a common rising edge of
 both divided clocks. A pulse that agrees with the counter changes nothing. A
-pulse that disagrees re-phases the counter if the reset registers of all three
-datapath domains are asserted at that time, and is otherwise ignored and sets
-the sticky status bit ``PHASE_ERROR``. The divided clocks run during reset.
+pulse that disagrees re-phases the counter, so that t+5, t+9 and every fourth
+edge after them are common rising edges, if the reset registers of all three
+datapath domains are asserted at that time (from the seventh clk_core edge after
+``rst_n`` falls to the second after it rises). Otherwise it is ignored, and in
+traffic it sets the sticky status bit ``PHASE_ERROR``; during reset entry and
+exit, when the register file is itself in reset, it leaves no trace. The
+divided clocks run during reset.
 
 West port
 ---------
@@ -125,9 +129,10 @@ The port is a four-phase handshake on clk_cfg:
 3. The master lowers ``cfg_req``. The block then lowers ``cfg_ack``.
 4. The master may raise ``cfg_req`` again once ``cfg_ack`` is low.
 
-An access takes about ten clk_cfg cycles from request to acknowledge, since both
-directions pass a two-flop synchronizer. ``cfg_rdata`` reads 0 while ``cfg_ack``
-is low.
+``cfg_ack`` rises on the fifth clk_cfg edge after ``cfg_req`` rises (counting the
+edge that registers it) for every register but ``WEIGHT``, which can take one or
+two edges more when it meets the weighting pass. ``cfg_ack`` falls two or three
+edges after ``cfg_req`` falls. ``cfg_rdata`` reads 0 while ``cfg_ack`` is low.
 
 Registers
 ---------
@@ -259,9 +264,12 @@ while its reset register is asserted.
      - 3 clk_cfg edges
      - 3 clk_cfg edges
 
-The clk_core reset register stays asserted until both divided-clock reset
-registers have been seen asserted, so a short pulse on ``rst_n`` resets all three
-domains together.
+The clk_core reset register stays asserted until each divided domain has had an
+edge of its own clock with its reset register asserted, so a short pulse on
+``rst_n`` resets all three domains together. A 2 ns pulse holds clk_core in reset
+for five to eight cycles, and the exit latencies above hold for a pulse of about
+eight cycles or more. ``east_valid`` goes low one clk_div4 cycle after the
+clk_div4 domain enters reset, 8 to 11 clk_core edges after ``rst_n`` falls.
 
 In reset: west samples are dropped; ``east_valid`` is 0; the register file
 takes its reset values, no register access begins, and ``PASS_COUNT`` restarts.
@@ -271,4 +279,5 @@ Each carrier's τ, integ, slopes, run count and slip count return to 0.
 While ``rst_cfg_n`` is low the clk_cfg side of the port ignores ``cfg_req``,
 ``cfg_ack`` is 0, and the register file in clk_core keeps its contents. An access
 whose clk_core part has begun still completes in the register file, but is not
-acknowledged.
+acknowledged. A request that is still high when the clk_cfg side leaves reset
+is taken as a new access.

@@ -6,7 +6,7 @@ complex sample stream of 531.25 Msample/s on its west edge, splits it into up to
 eight carriers with an overlap-save filter bank of 1,024 points and 50% overlap,
 corrects each carrier's symbol timing, and hands two complex samples per
 clk_div4 cycle to the carrier equalizers on its east edge. It is one flat level,
-top module ``chan``, in ASAP7 at 1.0625 GHz, with 18 SRAM macros.
+top module ``chan``, in ASAP7 at 1.0625 GHz, with 17 SRAM macros.
 
 The register map, the port behaviour and the reset behaviour are in the interface
 specification (doc/interface.rst). This document defines what the block computes,
@@ -303,8 +303,10 @@ of pipeline. The packer serves carriers in slot order at the rate the slots
 arrive, so c's last beat leaves at most 3·N_max + P after s_c, the worst case
 being a small carrier queued behind the largest one. The Gardner sum, the loop
 filter and the crossing into clk_core add under 20 cycles. The slope is therefore
-ready 3·N_max + 120 cycles after s_c: 888 at 256 points and 1,656 at 512. Carrier
-c's first slot in block b+2 comes at least 2,048 cycles after s_c.
+ready 3·N_max + 120 cycles after s_c: 504 at 128 points, 888 at 256 and 1,656 at
+512. Carrier c's first slot in block b+2 comes at least 2,048 cycles after s_c,
+less the distance the carrier's start slot may have moved down in between, which
+is at most 1,024 − N_c.
 
 Memories
 --------
@@ -354,9 +356,9 @@ view, so every read is registered in a flop at the macro's pins before any logic
      - weight table, four slots per word
      - clk_core
      - clk_core
-   * - ``u_ifft/u_dl1``, ``u_ifft/u_dl2``
+   * - ``u_ifft/u_dl2``
      - fakeregfile_64x64
-     - IFFT stage 1 (128, two per word) and stage 2 (64) delay lines
+     - IFFT stage 1 delay line (64 samples)
      - clk_core
      - clk_core
    * - ``u_reorder/u_buf0`` to ``u_buf3``
@@ -373,9 +375,12 @@ a block starts a fixed, short time after the bank's last write. Both rules are
 asserted in the RTL. The design never reads and writes one SRAM address in the
 same cycle.
 
-The sizing parameter ``IFFT_MAX_POINTS`` is 256, and 128 and 512 are accepted. At
-512 the IFFT gains a 256-sample delay line (one more fakeregfile_128x64) and at
-128 it loses the 64-sample one.
+The sizing parameter ``IFFT_MAX_POINTS`` is 128, and 256 and 512 are accepted. The
+plan sets it to the value whose expected placed count is nearest 50,000, and the
+first synthesis gave about 59,100 cells at 128 against 60,300 at 256 (run 01), so
+the block has 17 macros and its widest carrier is 66 Mbaud. At 256 the IFFT gains
+a 128-sample delay line (``u_ifft/u_dl1``, one more fakeregfile_64x64), and at 512
+also a 256-sample one in a fakeregfile_128x64.
 
 Clocks and modes
 ----------------
