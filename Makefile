@@ -80,3 +80,17 @@ check-floorplan-cases:
 		done < $$case.expect; \
 		echo "PASS $$case"; \
 	done
+
+include tools/equiv.mk
+include scripts/checks.mk
+
+# Landing checks: the RTL's function, the flow through placement with its
+# checks, and the placed netlist's equivalence with the RTL
+.PHONY: ci ci-function ci-layout
+
+ci: ci-function ci-layout
+
+ci-function:
+	$(PINNED) signoff run signoff/chan.toml --only lock,design,bench --out build/signoff/ci-function
+
+ci-layout: place check-floorplan check-floorplan-cases early equiv

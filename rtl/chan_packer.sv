@@ -20,10 +20,12 @@ module chan_packer (
     if (rst) begin
       east_valid <= 2'b00;
       east_block <= 1'b0;
+      east_tag <= 3'd0;
     end else begin
       east_valid <= {2{beat_valid}};
       if (beat_valid) begin
         east_block <= beat_first;
+        east_tag <= beat_carrier;
       end
     end
   end
@@ -34,7 +36,6 @@ module chan_packer (
       east_q0 <= beat_data[31:16];
       east_i1 <= beat_data[47:32];
       east_q1 <= beat_data[63:48];
-      east_tag <= beat_carrier;
     end
   end
 

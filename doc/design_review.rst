@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+Each finding below is a failing case that they worked through the plan, and each
+row names the test or run that now covers it. The second table holds cases from
+a later reading of the plan and requirements, taken with the design as it
+stood. A bench run is named by its plusarg (``+test=NAME``).
+
+.. list-table:: Findings of the plan review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 256-point carrier drains its stage-1 delay line in cycles 256 to 383
+       while a following 16-point carrier that bypasses the stage reaches the
+       same output in cycles 256 to 271. Gating a bypassed stage also stops the
+       drain.
+     - serious
+     - Every IFFT stage has a fixed latency: a stage larger than the carrier
+       passes it through its delay line with the butterfly idle. No FFT or IFFT
+       stage is gated.
+     - bench ``R1_SIZES``
+   * - R2
+     - τ wrapped at one subband sample, half a symbol, so the lanes swapped roles
+       at each wrap, the error changed sign and lock was lost.
+     - serious
+     - τ is kept modulo one symbol in [−1, +1) samples; a wrap is a whole-symbol
+       slip, counted as a net slip.
+     - bench ``R2_WRAP``
+   * - R3
+     - With beats (on, mid) only (on_k−1 − on_k)·mid_k can be formed, whose mean is
+       not zero at correct timing, so the loop never locks.
+     - serious
+     - Lane 0 is the mid sample and lane 1 the on-time sample; e_k = Re{mid_k* ·
+       (on_k − on_k−1)}.
+     - bench ``R3_CONVERGE``
+   * - R4
+     - A descriptor write at block b+1 reframed the tail of block b in clk_div4
+       and could change a carrier's size mid-transform.
+     - serious
+     - Descriptors are shadowed at each pass start; carrier, size and marks
+       travel with the data; clk_div4 reads no live descriptor.
+     - bench ``R4_DESCRIPTORS``
+   * - R5
+     - Reset entry: east valids stayed high for two beats, a register access at
+       reset could run twice or lose its acknowledge, and a div_sync during reset
+       entry could shorten a live clk_div4 cycle.
+     - serious
+     - Entry latencies stated; four-phase handshake, access begun is completed
+       and acknowledged once; div_sync re-phases only with all three reset
+       registers asserted.
+     - bench ``R5_RESETS``; RTL assertion on the handshake in ``chan_regs``
+   * - R6
+     - The clock budget used cells that ASAP7 lacks; with RVT clock cells
+       clk_core reaches 356 ps, divided clocks 461 ps, crossing skew 105 ps.
+     - serious
+     - Divider flops, clock muxes, root and tree buffers SLVT by script.
+     - scripts/clock_report.tcl at SS and FF after the tree;
+       scripts/slvt_share.tcl
+   * - R7
+     - Weighting, CORDIC and IFFT (3,740 µm²) in one column of 4,140 µm² were 90%
+       full before the tree, hold buffers and scan.
+     - serious
+     - Logic placed by area; every region under 65% local density.
+     - scripts/check_floorplan.tcl in CI (run 02: 60.6% at most)
+   * - R8
+     - The outline was sized before scan; swapping to scan flops and adding taps
+       read 58% against 54%.
+     - serious
+     - Outline sized from the first synthesis with scan flops and taps.
+     - flow/outline.tcl; check_floorplan utilization (run 02: 54.7%)
+   * - R9
+     - The block took the whole 3% IR limit, but the SoC's grid adds its drop.
+     - serious
+     - Block share 1% from the SoC's M8 feed points; SoC 2%, stated in the
+       integration notes.
+     - sign-off ir with the feed points as power sources
+   * - R10
+     - Divider flops sit at the clk_core root; in shift the divided branches lead
+       clk_core by 50 to 80 ps.
+     - minor
+     - Divider flops are clock-generation cells; lockup latches where a chain
+       crosses branches; shift hold repaired at FF.
+     - scripts/clock_report.tcl; sign-off slack in shift at FF;
+       scripts/scan_shift_sim
+   * - R11
+     - SRAM hold needs about 1,500 buffers, so the placed count lands well above
+       the synthesized one.
+     - minor
+     - The size parameter is chosen on the expected placed count; channels keep
+       room.
+     - run 01 (synthesis) and run 02 (placed count)
+   * - R12
+     - IFFT_MAX_POINTS of 128 or 512 gives 17 or 19 macros.
+     - minor
+     - The rule stands and the macro list follows it.
+     - run 01: the rule gives 128 and 17 macros
+   * - R13
+     - The overlap buffer and spectrum banks have windows of about three cycles.
+     - minor
+     - First word of each half-block held until the reader passed it; start
+       rules asserted; west_block checked against the count.
+     - RTL assertions in ``chan_input`` and ``chan_spectrum``; bench
+       ``R13_INPUT``
+   * - R14
+     - A lone 32-bit weight write could commit a stale staging half.
+     - minor
+     - Even address stages the low half, odd address commits.
+     - bench ``R14_WEIGHTS``
+   * - R15
+     - Stitching by location can put a synchronizer's first stage into a chain.
+     - minor
+     - First stages stitched to their own second stage; no chain ends on one.
+     - flow/scan_stitch.tcl; sign-off crossings after layout
+
+.. list-table:: Cases from the second reading
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With zero-phase filters of about N_c/2 taps, the kept last half of each
+       IFFT block held wrapped (circular) output, and a model written from the
+       same plan repeats the error.
+     - serious
+     - A fixed quarter turn per bin in the phase ramp delays the subband output
+       by N_c/4, so the kept half is the valid one.
+     - bench ``C1_LINEAR`` against a direct linear filter
+   * - C2
+     - Each wrap of τ repeats or skips one received symbol, and nothing at the
+       east port marks it.
+     - serious
+     - Not fixed. Marking or dropping the repeated beat is simple, but sending a
+       skipped symbol needs a spare beat, which a full port lacks. It is listed
+       as open.
+     - bench ``R2_WRAP`` shows the slip as specified
+   * - C3
+     - Resizing or disabling one carrier moved every carrier after it to other
+       slots, so they read the wrong weights for many blocks.
+     - serious
+     - Each descriptor has a start slot; a smaller or disabled carrier leaves
+       idle slots.
+     - bench ``C3_RESIZE``
+   * - C4
+     - A 2 ns pulse on rst_n reset clk_core but could be missed by the clk_div4
+       reset register.
+     - serious
+     - The clk_core reset register stays asserted until both divided domains
+       have taken their reset.
+     - bench ``R5_RESETS`` (short pulse in traffic)
