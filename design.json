@@ -71,7 +71,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sizes",
+      "+test=descriptors",
+      "+test=lock",
+      "+test=slip",
+      "+test=resets",
+      "+test=west",
+      "+test=weights",
+      "+test=b2",
+      "+test=direct",
+      "+test=case3",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

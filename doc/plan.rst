@@ -467,6 +467,41 @@ no false path or clock group between them.
 Every clk_cfg crossing is bounded by ``set_max_delay -ignore_clock_latency`` of
 one clk_core period, with ``set_false_path -hold``.
 
+Floorplan
+---------
+
+The outline is a rectangle of aspect 3:2, long side east to west, sized so that
+standard cells, taps and macros fill 54% of the core. The cell area is the first
+synthesis with every flop counted as the scan flop that replaces it (SDFHx1 is
+0.073 µm² larger than DFFHQNx1), plus an estimate of the taps. At 256 points that
+was 9,368 µm² of cells, 1,068 µm² for scan and about 250 µm² of taps, with
+7,537 µm² of macros: a core of 225.2 × 150.1 µm (run 02). At 128 points one
+fakeregfile_64x64 goes, and the core is 222.4 × 148.2 µm inside a die of
+226.7 × 152.6 µm. flow/outline.tcl computes the outline from the netlist, so
+it follows the RTL.
+
+The macros stand along the north and south edges in the order of the data flow,
+in facing pairs (one R0 and its neighbour MY, so that both pin edges open into a
+shared channel of about 12 µm), on the placement grid, with a 2 µm halo and soft
+blockages over the channels and their mouths::
+
+   north  OVL0 OVL1 | FFT1a FFT1b FFT2 | SPEC0 SPEC1      | REO0 REO1
+         +------------------------------------------------------------+
+   west  | input,   | FFT stages       | weighting,       | IFFT,      | east
+   pins  | FFT      | 3 to 10          | CORDIC, regs,    | packer,    | pins
+         | stages   |                  | clocks           | timing     |
+         +------------------------------------------------------------+
+   south  OVL2 OVL3 | FFT3 FFT4        | clk_core  WTAB   | IFD  REO2 REO3
+
+The spectrum banks are 84 µm tall, so the slice under them has no south macro
+but the weight table at its east end, and it takes the weighting unit and the
+CORDIC next to the banks' read pins, with the register port, the divider and the
+clock root by the south pins. Logic is placed by the placer's timing-driven
+global placement, not fenced by unit, and every 20 µm region stays under 65%
+local density. West pins take the middle of the west edge, east pins the middle
+of the east edge, and every south port the south edge, with ``clk_core`` and
+``div_sync`` side by side at its centre. Signals route on M2 to M7.
+
 Timing budget of a stage
 ------------------------
 
