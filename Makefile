@@ -15,11 +15,25 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/timing_report.tcl
+CTS_SCRIPTS := flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/modes.tcl flow/timing_report.tcl
+ROUTE_SCRIPTS := flow/config.mk flow/grt_prepare.tcl flow/grt_finish.tcl flow/drt_finish.tcl flow/modes.tcl \
+	flow/timing_report.tcl
+FINAL_SCRIPTS := flow/config.mk
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+CORNER_LIBS_slow = $(foreach flavour,LVT RVT SLVT,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz) \
+	$(foreach master,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+CORNER_LIBS_fast = $(subst _SS_,_FF_,$(CORNER_LIBS_slow))
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach master,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(master).lef)
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-cases FORCE
+.PHONY: synth floorplan place cts route final handoff images power-sources early check-floorplan \
+	check-floorplan-cases FORCE
 
 # A stage reruns when the content of its inputs changes: its stamp holds their
 # hashes and is rewritten, and so dated anew, only when these differ.
@@ -57,6 +71,81 @@ $(RESULTS)/3_place.def: $(FLOW_DIR)/place.sha256
 	$(ORFS) do-place
 	DEF_SOURCE=$(RESULTS)/3_place.odb DEF_TARGET=$@ $(LAYOUT) flow/write_def.tcl
 	sed -n '1,/^$$/p' $(REPORTS)/3_place_timing.rpt
+
+# Clock trees, then setup repair at SS and hold repair at FF in both modes
+cts: $(RESULTS)/4_cts.def
+
+$(FLOW_DIR)/cts.sha256: $(RESULTS)/3_place.def FORCE
+	@$(call restamp,$(FLOW_DIR)/place.sha256 $(CTS_SCRIPTS) tools/tools.mk)
+
+$(RESULTS)/4_cts.def: $(FLOW_DIR)/cts.sha256
+	$(ORFS) do-cts
+	DEF_SOURCE=$(RESULTS)/4_cts.odb DEF_TARGET=$@ $(LAYOUT) flow/write_def.tcl
+	sed -n '1,/^$$/p' $(REPORTS)/4_cts_timing.rpt
+	cat $(REPORTS)/4_cts_hold.rpt
+
+# Global route, which stops on overflow or far-missed setup, then detailed
+# route and fill cells
+route: $(RESULTS)/5_route.def
+
+$(FLOW_DIR)/route.sha256: $(RESULTS)/4_cts.def FORCE
+	@$(call restamp,$(FLOW_DIR)/cts.sha256 $(ROUTE_SCRIPTS) tools/tools.mk)
+
+$(RESULTS)/5_route.def: $(FLOW_DIR)/route.sha256
+	$(ORFS) do-5_1_grt
+	DEF_SOURCE=$(RESULTS)/5_1_grt.odb DEF_TARGET=$(RESULTS)/5_1_grt.def $(LAYOUT) flow/write_def.tcl
+	sed -n '1,/^$$/p' $(REPORTS)/5_1_grt_timing.rpt
+	cat $(REPORTS)/5_1_grt_hold.rpt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DEF_SOURCE=$(RESULTS)/5_route.odb DEF_TARGET=$@ $(LAYOUT) flow/write_def.tcl
+
+# Parasitics, final database, netlist and GDS
+final: $(RESULTS)/6_final.gds
+
+$(FLOW_DIR)/final.sha256: $(RESULTS)/5_route.def FORCE
+	@$(call restamp,$(FLOW_DIR)/route.sha256 $(FINAL_SCRIPTS) tools/tools.mk)
+
+$(RESULTS)/6_final.gds: $(FLOW_DIR)/final.sha256
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# Hand-off views: GDS, LEF abstract, Liberty of each corner (each in a session
+# of its own), netlist, SPEF, the SDC of each mode, and the clocks' insertion
+# delay at the port registers
+handoff: $(HANDOFF_DIR)/chan_slow.lib $(HANDOFF_DIR)/chan_fast.lib $(HANDOFF_DIR)/clock_latency.txt
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/chan.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/chan.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/chan.spef
+
+$(HANDOFF_DIR)/model_sdc/chan_func.sdc: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp constraints/chan_func.sdc $@
+	sed '/set_driving_cell/d' constraints/chan_common.sdc > $(@D)/chan_common.sdc
+
+$(HANDOFF_DIR)/chan_%.lib: $(HANDOFF_DIR)/model_sdc/chan_func.sdc flow/handoff_views.tcl
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" HANDOFF_DIR=$(HANDOFF_DIR) \
+		HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_MODEL_SDC=$< \
+		FUNC_SDC_FILE=constraints/chan_func.sdc SHIFT_SDC_FILE=constraints/chan_shift.sdc \
+		$(LAYOUT) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_DIR)/chan_$*.log
+
+$(HANDOFF_DIR)/clock_latency.txt: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory clock-report CLOCK_DESIGN=$(RESULTS)/6_final.odb \
+		CLOCK_SPEF_SS=$(RESULTS)/6_final.spef CLOCK_SPEF_FF=$(RESULTS)/6_final.spef
+	cp $(CHECKS_DIR)/clock/ports_SS.txt $@
+	cat $(CHECKS_DIR)/clock/ports_FF.txt >> $@
+
+# Layout pictures of each saved stage
+images: $(foreach stage,3_place 4_cts 5_route 6_final,$(FLOW_DIR)/images/$(stage).png)
+
+$(FLOW_DIR)/images/%.png: $(RESULTS)/%.def flow/layout_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(PLATFORM_LEFS)" \
+		$(PINNED) openroad -exit flow/layout_image.tcl > $(@D)/$*.log 2>&1
+
+# Supply feed points for sign-off, from the power grid's M7 straps
+power-sources: $(RESULTS)/2_floorplan.def
+	$(PYTHON) signoff/power_sources.py $< signoff/chan.power.toml
 
 # Checks
 early: $(RESULTS)/3_place.def

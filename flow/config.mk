@@ -41,3 +41,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = flow/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+
+# Clock tree and the repairs behind it
+export FUNC_SDC_FILE = constraints/chan_func.sdc
+export SHIFT_SDC_FILE = constraints/chan_shift.sdc
+export PRE_CTS_TCL = flow/cts_prepare.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+	-root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_finish.tcl
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/grt_finish.tcl
+export POST_DETAIL_ROUTE_TCL = flow/drt_finish.tcl
+export ROUTE_SETUP_FLOOR = -47
+
+# Finishing
+# The fakeregfiles have no layout, like the fakerams.
+export GDS_ALLOW_EMPTY = fake.*

@@ -41,6 +41,15 @@ set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
 # of 0.27 um and 45 M4 tracks of 0.048 um, and the core starts on that grid.
 set pin_grid 2.16
 
+# Across the rows a macro snaps west to a 0.432 um grid (sites, and the
+# 0.036 and 0.048 um track pitches of M3 to M5). Its pins are 0.024 um squares
+# whose supply bars end 0.024 um further in, and an M5 track just inside a pin
+# has the router drop vias there that short to the bars. So each orientation
+# gets the offset that puts the nearest M5 track just outside its pin column:
+# 0.006 um west of it in R0 and 0.004 um east of it in MY.
+set column_grid 0.432
+set column_offset {R0 0.162 MY 0.0}
+
 # Macros of a group, by master and name (generate branches may stand between
 # the unit, the wrapper and the macro), west to east by name
 proc group_macros {block master pattern} {
@@ -65,10 +74,6 @@ proc group_width {macros channel dbu} {
     return $width
 }
 
-proc snap {value origin step} {
-    expr {$origin + round(($value - $origin) / $step) * $step}
-}
-
 # Places a group from its west edge x; north groups hang from the core top.
 # Returns the soft blockage over the channel that its pin edges face.
 proc place_group {macros x side geometry} {
@@ -76,7 +81,8 @@ proc place_group {macros x side geometry} {
     set orients [expr {[llength $macros] == 2 ? {MY R0} : {R0}}]
     foreach inst $macros orient $orients {
         set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-        set x [snap $x $core_left $site_width]
+        set origin [expr {$core_left + [dict get $column_offset $orient]}]
+        set x [expr {$origin + floor(($x - $origin) / $column_grid + 1e-6) * $column_grid}]
         if {$side eq "north"} {
             set y [expr {$core_bottom + floor(($core_top - $height - $core_bottom) / $pin_grid) * $pin_grid}]
         } else {
@@ -114,7 +120,8 @@ proc place_group {macros x side geometry} {
 }
 
 set geometry [dict create dbu $dbu channel $channel mouth $mouth core_left $core_left \
-    core_bottom $core_bottom core_top $core_top site_width $site_width pin_grid $pin_grid]
+    core_bottom $core_bottom core_top $core_top site_width $site_width pin_grid $pin_grid \
+    column_grid $column_grid column_offset $column_offset]
 
 # North row
 set north {}

@@ -284,10 +284,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbNet_destroy $tied
         }
     }
-    $scan_out connect $previous
+
+    # The chain end also feeds logic, so the port gets a buffer of its own,
+    # which sign-off asks of every output.
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set location [[lindex [dict get [lindex $order end] members] end] getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 }
 
-# The latches join the supply nets like every other cell.
+# The latches and buffers join the supply nets like every other cell.
 global_connect
 
 puts "Scan stitch: [dict size $flops] flops in $chains chains, $latches lockup latches ($branch_changes at branch changes)"

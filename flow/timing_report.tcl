@@ -40,3 +40,36 @@ proc write_timing_report {file corner} {
             -sort_by_slack -fields {slew capacitance fanout} -digits 1 -corner $corner >> $file
     }
 }
+
+# Hold slack by scene and capture clock
+proc write_hold_report {file scenes} {
+    set out [open $file w]
+    puts $out "Hold: worst and total negative slack by scene and capture clock (ps)"
+    puts $out [format "%-12s %-10s %10s %12s %8s" scene clock wns tns failing]
+    foreach scene $scenes {
+        set worst {}
+        set total {}
+        set failing {}
+        foreach end [find_timing_paths -path_delay min -corner $scene -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 1000] {
+            set clock [get_name [get_property $end endpoint_clock]]
+            set slack [get_property $end slack]
+            if {![dict exists $worst $clock]} {
+                dict set worst $clock $slack
+                dict set total $clock 0.0
+                dict set failing $clock 0
+            } elseif {$slack < [dict get $worst $clock]} {
+                dict set worst $clock $slack
+            }
+            if {$slack < 0} {
+                dict set total $clock [expr {[dict get $total $clock] + $slack}]
+                dict incr failing $clock
+            }
+        }
+        foreach clock [lsort [dict keys $worst]] {
+            puts $out [format "%-12s %-10s %10.1f %12.1f %8d" $scene $clock [dict get $worst $clock] \
+                [dict get $total $clock] [dict get $failing $clock]]
+        }
+    }
+    close $out
+}

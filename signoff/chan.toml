@@ -1,9 +1,10 @@
-include = "signoff/chan.limits.toml"
+include = ["signoff/chan.limits.toml", "signoff/chan.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/chan.v"
 def = "build/flow/results/asap7/chan/base/6_final.def"
+odb = "build/flow/results/asap7/chan/base/6_final.odb"
 gds = "build/flow/results/asap7/chan/base/6_final.gds"
 
 [[mode]]

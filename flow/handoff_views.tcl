@@ -1,0 +1,35 @@
+# Hand-off views of chan at one corner: Liberty model, and at SS also the LEF
+# abstract and the SDC of each mode
+
+# HANDOFF_CORNER names the corner (slow or fast) and HANDOFF_LIBS its Liberty.
+# The model is written from HANDOFF_MODEL_SDC, a copy of the functional SDC
+# without set_driving_cell, because the model would count the port's driver
+# into every arc.
+set corner $::env(HANDOFF_CORNER)
+set out $::env(HANDOFF_DIR)
+
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(HANDOFF_DB)
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_MODEL_SDC)
+read_spef $::env(HANDOFF_SPEF)
+set_propagated_clock [all_clocks]
+
+# The model carries the trees' own delay, not the port's source latency.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name chan_$corner $out/chan_$corner.lib
+
+if {$corner ne "slow"} return
+
+write_abstract_lef -bloat_occupied_layers $out/chan.lef
+
+# Each mode's SDC as the layout resolves it: the first named mode replaces
+# the model's constraints, and shift gets a scene before its SDC is read.
+read_sdc -mode func $::env(FUNC_SDC_FILE)
+set_mode shift
+define_scene shift -mode shift -liberty $::env(HANDOFF_LIBS)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+write_sdc -mode func $out/chan_func.sdc
+write_sdc -mode shift $out/chan_shift.sdc
