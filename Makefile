@@ -1,4 +1,4 @@
-# chan: synthesis, layout through placement, and the checks on them
+# chan: synthesis, layout to GDS, sign-off and the checks on them
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -183,3 +183,19 @@ ci-function:
 	$(PINNED) signoff run signoff/chan.toml --only lock,design,bench --out build/signoff/ci-function
 
 ci-layout: place check-floorplan check-floorplan-cases early equiv
+
+# Release: every level from a clean checkout to GDS, the whole sign-off with its
+# figures recorded in runs/signoff.csv, the hand-off views, and the project's
+# own checks on the routed design. A failing step does not stop the others.
+.PHONY: signoff
+
+FINAL_CHECKS := CLOCK_DESIGN=$(RESULTS)/6_final.odb CLOCK_SPEF_SS=$(RESULTS)/6_final.spef \
+	CLOCK_SPEF_FF=$(RESULTS)/6_final.spef SCAN_NETLIST=$(CHECKS_DIR)/netlist/6_final.v \
+	RESET_NETLIST=$(CHECKS_DIR)/netlist/6_final.v
+
+signoff: final images
+	status=0; \
+	$(PINNED) signoff run signoff/chan.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-cases $(FINAL_CHECKS) || status=1; \
+	exit $$status

@@ -248,6 +248,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $previous
     }
+
+    # The port reaches its first flop with almost no delay, and the flow's hold
+    # margin did not cover the routed wire (6 ps short at FF in run 03), so each
+    # chain input goes through a hold cell of its own.
+    set first [lindex [dict get [lindex $order 0] members] 0]
+    set delay [odb::dbInst_create $block [$db findMaster HB1xp67_ASAP7_75t_R] "scan_in_delay_$chain"]
+    [$delay findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_delay_${chain}_y"]
+    [$delay findITerm Y] connect $previous
+    set location [$first getLocation]
+    $delay setLocation [lindex $location 0] [lindex $location 1]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+
     set link 0
     foreach unit $order next [lrange $order 1 end] {
         foreach member [dict get $unit members] {
@@ -298,7 +312,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $buffer setDoNotTouch 1
 }
 
-# The latches and buffers join the supply nets like every other cell.
+# The latches, buffers and hold cells join the supply nets like every other cell.
 global_connect
 
 puts "Scan stitch: [dict size $flops] flops in $chains chains, $latches lockup latches ($branch_changes at branch changes)"
