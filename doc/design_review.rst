@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it.
-Each finding below is a failing case that they worked through the plan, and each
-row names the test or run that now covers it. The second table holds cases from
+Each finding of the plan's review is a failing case worked through the plan,
+and each row names the test or run that now covers it. The second table holds cases from
 a later reading of the plan and requirements, taken with the design as it
 stood. A bench run is named by its plusarg (``+test=NAME``).
 
@@ -25,28 +24,28 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - Every IFFT stage has a fixed latency: a stage larger than the carrier
        passes it through its delay line with the butterfly idle. No FFT or IFFT
        stage is gated.
-     - bench ``R1_SIZES``
+     - bench ``sizes``
    * - R2
      - τ wrapped at one subband sample, half a symbol, so the lanes swapped roles
        at each wrap, the error changed sign and lock was lost.
      - serious
      - τ is kept modulo one symbol in [−1, +1) samples; a wrap is a whole-symbol
        slip, counted as a net slip.
-     - bench ``R2_WRAP``
+     - bench ``slip``
    * - R3
      - With beats (on, mid) only (on_k−1 − on_k)·mid_k can be formed, whose mean is
        not zero at correct timing, so the loop never locks.
      - serious
      - Lane 0 is the mid sample and lane 1 the on-time sample; e_k = Re{mid_k* ·
        (on_k − on_k−1)}.
-     - bench ``R3_CONVERGE``
+     - bench ``lock``
    * - R4
      - A descriptor write at block b+1 reframed the tail of block b in clk_div4
        and could change a carrier's size mid-transform.
      - serious
      - Descriptors are shadowed at each pass start; carrier, size and marks
        travel with the data; clk_div4 reads no live descriptor.
-     - bench ``R4_DESCRIPTORS``
+     - bench ``descriptors``
    * - R5
      - Reset entry: east valids stayed high for two beats, a register access at
        reset could run twice or lose its acknowledge, and a div_sync during reset
@@ -55,7 +54,7 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - Entry latencies stated; four-phase handshake, access begun is completed
        and acknowledged once; div_sync re-phases only with all three reset
        registers asserted.
-     - bench ``R5_RESETS``; RTL assertion on the handshake in ``chan_regs``
+     - bench ``resets``; RTL assertion on the handshake in ``chan_regs``
    * - R6
      - The clock budget used cells that ASAP7 lacks; with RVT clock cells
        clk_core reaches 356 ps, divided clocks 461 ps, crossing skew 105 ps.
@@ -107,12 +106,12 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - First word of each half-block held until the reader passed it; start
        rules asserted; west_block checked against the count.
      - RTL assertions in ``chan_input`` and ``chan_spectrum``; bench
-       ``R13_INPUT``
+       ``west``
    * - R14
      - A lone 32-bit weight write could commit a stale staging half.
      - minor
      - Even address stages the low half, odd address commits.
-     - bench ``R14_WEIGHTS``
+     - bench ``weights``
    * - R15
      - Stitching by location can put a synchronizer's first stage into a chain.
      - minor
@@ -135,7 +134,7 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - serious
      - A fixed quarter turn per bin in the phase ramp delays the subband output
        by N_c/4, so the kept half is the valid one.
-     - bench ``C1_LINEAR`` against a direct linear filter
+     - bench ``direct`` against a direct linear filter
    * - C2
      - Each wrap of τ repeats or skips one received symbol, and nothing at the
        east port marks it.
@@ -143,18 +142,18 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - Not fixed. Marking or dropping the repeated beat is simple, but sending a
        skipped symbol needs a spare beat, which a full port lacks. It is listed
        as open.
-     - bench ``R2_WRAP`` shows the slip as specified
+     - bench ``slip`` shows the slip as specified
    * - C3
      - Resizing or disabling one carrier moved every carrier after it to other
        slots, so they read the wrong weights for many blocks.
      - serious
      - Each descriptor has a start slot; a smaller or disabled carrier leaves
        idle slots.
-     - bench ``C3_RESIZE``
+     - bench ``case3``
    * - C4
      - A 2 ns pulse on rst_n reset clk_core but could be missed by the clk_div4
        reset register.
      - serious
      - The clk_core reset register stays asserted until both divided domains
        have taken their reset.
-     - bench ``R5_RESETS`` (short pulse in traffic)
+     - bench ``resets`` (short pulse in traffic)
