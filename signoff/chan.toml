@@ -4,7 +4,6 @@ design = "design.json"
 [files]
 synth = "build/synth/chan.v"
 def = "build/flow/results/asap7/chan/base/6_final.def"
-odb = "build/flow/results/asap7/chan/base/6_final.odb"
 gds = "build/flow/results/asap7/chan/base/6_final.gds"
 
 [[mode]]
