@@ -219,7 +219,9 @@ Where requests meet
    * - Weight commit to word w during a weighting pass
      - The pass uses the new word if the commit lands before the pass reads
        word w, else the old one; the next pass uses the new one. Which of the
-       two is free: the commit time is not visible at the port.
+       two is free: the commit time is not visible at the port. Every pass that
+       ``PASS_COUNT`` does not yet count when the commit is acknowledged uses
+       the new word.
    * - Descriptor write against the start of a pass
      - The shadow copy at the start of a pass takes all descriptors as they are
        in that cycle. A write whose acknowledge rises before ``PASS_COUNT``
@@ -229,7 +231,9 @@ Where requests meet
      - An access whose clk_core part has begun completes and is acknowledged
        exactly once. One that has not begun waits until the datapath leaves
        reset. A write that completes during reset entry may be overwritten by
-       the reset.
+       the reset. A ``WEIGHT`` access that the reset catches in the weighting
+       unit is performed after the datapath leaves reset, so a commit then
+       takes the reset staging register's low half of 0.
    * - A register access in the first cycle after a reset
      - Performed normally.
    * - SRAM read and write of one address in one cycle
@@ -277,7 +281,10 @@ The block count restarts, so the first block after reset needs 1,024 new samples
 Each carrier's τ, integ, slopes, run count and slip count return to 0.
 
 While ``rst_cfg_n`` is low the clk_cfg side of the port ignores ``cfg_req``,
-``cfg_ack`` is 0, and the register file in clk_core keeps its contents. An access
-whose clk_core part has begun still completes in the register file, but is not
-acknowledged. A request that is still high when the clk_cfg side leaves reset
-is taken as a new access.
+``cfg_ack`` is 0, and the register file in clk_core keeps its contents. Like
+``east_valid``, ``cfg_ack`` goes low one clk_cfg cycle after its domain enters
+reset, on the fourth clk_cfg edge after ``rst_cfg_n`` falls. An acknowledge that
+rises on the third edge is therefore seen for one cycle, and the master must
+ignore it. An access whose clk_core part has begun still completes in the
+register file, but is not acknowledged. A request that is still high when the
+clk_cfg side leaves reset is taken as a new access.

@@ -119,6 +119,7 @@ module chan_regs (
   logic        access_begin;
   logic        pending;
   logic        waiting;
+  logic        retry;
   logic        weight_access;
   logic        in_flight;
   logic        finish;
@@ -130,7 +131,7 @@ module chan_regs (
   assign access_begin = request_core & ~pending & ~waiting & ~done & ~rst_core;
   assign weight_access = ~access_addr[9];
   assign in_flight = (pending & weight_access) | waiting;
-  assign finish = (pending & ~weight_access) | (in_flight & (wt_done | rst_core));
+  assign finish = (pending & ~weight_access) | (in_flight & wt_done);
 
   always_ff @(posedge clk_core) begin
     if (access_begin) begin
@@ -143,14 +144,18 @@ module chan_regs (
   // A datapath reset clears the handshake only while no request is up. With a
   // request up, an access in progress is finished and answered instead, and
   // done stays high until the request falls, so nothing is lost or repeated.
+  // The reset also clears the weighting unit's port, so a weight access that
+  // it catches before wt_done is issued again once the reset is over.
   always_ff @(posedge clk_core) begin
     if (rst_core & ~request_core) begin
       pending <= 1'b0;
       waiting <= 1'b0;
+      retry <= 1'b0;
       done <= 1'b0;
     end else begin
       pending <= access_begin;
       waiting <= in_flight & ~finish;
+      retry <= in_flight & ~finish & rst_core;
       if (finish) begin
         done <= 1'b1;
       end else if (~request_core) begin
@@ -172,7 +177,7 @@ module chan_regs (
   end
 
   // Weight table access
-  assign wt_req = pending & weight_access & ~rst_core;
+  assign wt_req = (pending | retry) & weight_access & ~rst_core;
   assign wt_we = access_we;
   assign wt_addr = access_addr[8:0];
   assign wt_wdata = access_wdata;

@@ -192,7 +192,7 @@ module chan_timing (
   assign wrap_down = delay_sum < -26'sd8388608;
   assign wrap = wrap_up | wrap_down;
   assign age_now = (old_age == 4'd15) ? old_age : old_age + 4'd1;
-  assign cancel = old_wrapped && old_direction != wrap_up && age_now <= 4'd8;
+  assign cancel = wrap && old_wrapped && old_direction != wrap_up && age_now <= 4'd8;
   assign new_slip = !wrap ? old_slip : cancel ? old_slip - 16'd1 : old_slip + 16'd1;
   assign new_age = wrap ? 4'd0 : age_now;
   assign new_direction = wrap ? wrap_up : old_direction;

@@ -53,7 +53,8 @@ package chan_model_pkg;
     bit [31:0] error;
   } loop_view_t;
 
-  // a register change and the first block whose pass sees it
+  // a register change, the first block whose pass can see it and the last block by which every
+  // pass does
   typedef enum int {
     WRITE_REGISTER,
     WRITE_WEIGHT_WORD,
@@ -62,6 +63,7 @@ package chan_model_pkg;
 
   typedef struct packed {
     int effective;
+    int last;
     write_kind_t kind;
     int addr;
     bit [63:0] data;
@@ -372,6 +374,7 @@ package chan_model_pkg;
     bit [31:0] lock_blocks;
     bit [63:0] weight_table [WEIGHT_WORDS];
     scheduled_write_t schedule[$];
+    chan_model spawned[$];
 
     // loop state per carrier
     int tau [CARRIERS];
@@ -459,6 +462,7 @@ package chan_model_pkg;
     function chan_model fork_copy();
       chan_model twin;
       twin = new this;
+      twin.spawned.delete();
       for (int c = 0; c < CARRIERS; c++) begin
         twin.setting[c] = new();
         twin.setting[c].decode(desc[c]);
@@ -502,9 +506,10 @@ package chan_model_pkg;
       return latest;
     endfunction
 
-    function void add_write(int effective, write_kind_t kind, int addr, bit [63:0] data);
+    function void add_write(int effective, int last, write_kind_t kind, int addr, bit [63:0] data);
       scheduled_write_t entry;
       entry.effective = effective;
+      entry.last = last;
       entry.kind = kind;
       entry.addr = addr;
       entry.data = data;
@@ -529,6 +534,52 @@ package chan_model_pkg;
         else later.push_back(schedule[k]);
       end
       schedule = later;
+    endfunction
+
+    // Weight commits as carrier c of the block is weighted. A commit whose pass is still open
+    // forks the history only where c reads the word and the word changes: the twin takes the
+    // commit from the next block on. Where the block cannot show the commit, it moves on.
+    function void apply_weight_writes(int block, int c);
+      scheduled_write_t entry;
+      chan_model twin;
+      int owner;
+      int k;
+      k = 0;
+      while (k < schedule.size()) begin
+        entry = schedule[k];
+        if (entry.kind != WRITE_WEIGHT_WORD || entry.effective > block || earlier_commit(k)) begin
+          k++;
+          continue;
+        end
+        if (entry.last <= block || weight_table[entry.addr] == entry.data) begin
+          apply_write(entry);
+          schedule.delete(k);
+          continue;
+        end
+        owner = slot_owner[4 * entry.addr];
+        if (owner == c) begin
+          twin = fork_copy();
+          twin.schedule[k].effective = block + 1;
+          spawned.push_back(twin);
+          apply_write(entry);
+          schedule.delete(k);
+          continue;
+        end
+        if (owner < 0 || weighted_before(owner)) schedule[k].effective = block + 1;
+        k++;
+      end
+    endfunction
+
+    // commits to one word land in the order they were made
+    function bit earlier_commit(int k);
+      for (int j = 0; j < k; j++)
+        if (schedule[j].kind == WRITE_WEIGHT_WORD && schedule[j].addr == schedule[k].addr) return 1;
+      return 0;
+    endfunction
+
+    function bit weighted_before(int c);
+      for (int j = 0; j < next_carrier; j++) if (order[j] == c) return 1;
+      return 0;
     endfunction
 
     // a datapath reset between passes, for MISMATCH cleared by a write
@@ -663,7 +714,7 @@ package chan_model_pkg;
       longint error_sum;
       block = blocks_begun - 1;
       c = order[next_carrier];
-      apply_schedule(block, WRITE_WEIGHT_WORD);
+      apply_weight_writes(block, c);
       points = setting[c].points;
       for (int s = setting[c].start; s < setting[c].start + points; s++) weight_slot(block, s);
       for (int m = 0; m < points; m++) datapath.subband[m] = carrier_input[m];
@@ -770,11 +821,17 @@ package chan_model_pkg;
       chan_model twin;
       int low;
       int high;
+      merge();
       foreach (live[k]) begin
         low = first;
         if (low < live[k].earliest_effective(kind, addr)) low = live[k].earliest_effective(kind, addr);
         if (low < live[k].latest_scheduled(kind, addr)) low = live[k].latest_scheduled(kind, addr);
         high = (last < low) ? low : last;
+        if (kind == WRITE_WEIGHT_WORD) begin
+          live[k].add_write(low, high, kind, addr, data);
+          grown.push_back(live[k]);
+          continue;
+        end
         for (int effective = low; effective <= high; effective++) begin
           if (effective == high) twin = live[k];
           else begin
@@ -782,7 +839,7 @@ package chan_model_pkg;
             forks++;
             $sformat(twin.label, "%s.%0d", live[k].label, effective);
           end
-          twin.add_write(effective, kind, addr, data);
+          twin.add_write(effective, effective, kind, addr, data);
           grown.push_back(twin);
         end
       end
@@ -795,12 +852,28 @@ package chan_model_pkg;
       if (model.fault != "" && last_fault == "") last_fault = model.fault;
     endfunction
 
+    // one step of history k; twins that a weight commit split off join the live histories
+    function bit step_history(int k);
+      chan_model twin;
+      bit stepped;
+      stepped = live[k].step();
+      note_faults(live[k]);
+      while (live[k].spawned.size() > 0) begin
+        twin = live[k].spawned.pop_front();
+        forks++;
+        $sformat(twin.label, "%s.%0d", live[k].label, twin.blocks_begun);
+        live.push_back(twin);
+        if (live.size() > 16 && last_fault == "")
+          $sformat(last_fault, "%0d open outcomes at a weight commit in block %0d", live.size(),
+                   twin.blocks_begun - 1);
+      end
+      return stepped;
+    endfunction
+
     // model every history up to the given number of finished blocks
     function void advance(int blocks);
-      foreach (live[k]) begin
-        while (live[k].blocks_done < blocks && live[k].step());
-        note_faults(live[k]);
-      end
+      for (int k = 0; k < live.size(); k++)
+        while (live[k].blocks_done < blocks && step_history(k));
       merge();
     endfunction
 
@@ -818,10 +891,7 @@ package chan_model_pkg;
 
     // the next expected beat of history k, modelling further if needed
     function bit next_expected(int k, output beat_t beat);
-      while (live[k].expected.size() == 0) begin
-        if (!live[k].step()) return 0;
-        note_faults(live[k]);
-      end
+      while (live[k].expected.size() == 0) if (!step_history(k)) return 0;
       beat = live[k].expected[0];
       return 1;
     endfunction
@@ -832,7 +902,7 @@ package chan_model_pkg;
       beat_t candidate;
       found = 0;
       wanted = '0;
-      foreach (live[k]) begin
+      for (int k = 0; k < live.size(); k++) begin
         if (!next_expected(k, candidate)) continue;
         if (!found) begin
           wanted = candidate;

@@ -515,9 +515,11 @@ module chan_tb;
     drain_observed();
   endtask
 
+  // The pass in flight at the first PASS_COUNT read may still see the commit, and the pass after
+  // the last count read does, because the commit lands before that read is performed.
   function automatic void commit_word(int w, bit [63:0] word, int first_pass, int last_pass);
     if (is_quiet) outcomes.schedule_write(first_pass, first_pass, WRITE_WEIGHT_WORD, w, word);
-    else outcomes.schedule_write(first_pass - 1, last_pass + 1, WRITE_WEIGHT_WORD, w, word);
+    else outcomes.schedule_write(first_pass - 1, last_pass, WRITE_WEIGHT_WORD, w, word);
     table_shadow[w] = word;
     table_known[w] = 1;
   endfunction
@@ -620,13 +622,20 @@ module chan_tb;
     repeat (edges) @(cfg_post);
   endtask
 
-  // until carrier c's block count (as compared at the east port) reaches a value
+  // until carrier c's block count (as compared at the east port) reaches a value; each of its
+  // blocks must follow the one before within four liveness windows
   task automatic wait_carrier_blocks(input int c, input int count);
-    longint start;
-    start = core_edge;
+    longint progress;
+    int updates;
+    progress = core_edge;
+    updates = carrier_updates[c];
     while (carrier_updates[c] < count) begin
       @(core_post);
-      if (core_edge - start > 4 * LIVENESS_CYCLES * (count - carrier_updates[c] + 1))
+      if (carrier_updates[c] != updates) begin
+        progress = core_edge;
+        updates = carrier_updates[c];
+      end
+      if (core_edge - progress > 4 * LIVENESS_CYCLES)
         fail($sformatf("carrier %0d stopped at %0d blocks, waiting for %0d", c, carrier_updates[c],
                        count));
     end
@@ -779,7 +788,10 @@ module chan_tb;
     @(cfg_post);
     #(0.3);
     rst_cfg_n = 1'b0;
-    cfg_quiet_from = cfg_edge + 4;
+
+    // the side enters reset on the third edge and cfg_ack falls on the fourth, so an ack that
+    // rises on the third edge is still seen for one cycle
+    cfg_quiet_from = cfg_edge + 5;
     cfg_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
     reset_activity_edge = cfg_edge;
     #(length);
@@ -1095,6 +1107,7 @@ module chan_tb;
     bit [31:0] value;
     bit [63:0] word;
     longint fall;
+    longint commit_ack;
     plan_carrier(0, 64, 0, 90, 6000.0, 0.5, 0.5, 1.0, 1);
     plan_carrier(1, 32, 64, 300, 5000.0, 1.2, 0.5, 1.0, 1);
     plan_carrier(2, 16, 512, 611, 4000.0, 0.8, 0.5, 1.0, 0);
@@ -1198,16 +1211,17 @@ module chan_tb;
           datapath_reset(150.0, 0);
         end
       join
+      commit_ack = last_ack_cfg_edge;
       reg_read(2 * 200, value);
       word[31:0] = value;
       reg_read(2 * 200 + 1, value);
       word[63:32] = value;
       $display("commit at reset entry, offset %0d: acknowledged %0d clk_cfg edges after the fall, word %h",
-               offset, last_ack_cfg_edge - reset_fall_cfg_edge, word);
+               offset, commit_ack - reset_fall_cfg_edge, word);
       if (word[63:32] != 32'h1234_0000 + offset) fail("the commit at reset entry was lost");
-      if (last_ack_cfg_edge < reset_rise_cfg_edge && word[31:0] != 32'hA5A5_0000 + offset)
+      if (commit_ack < reset_rise_cfg_edge && word[31:0] != 32'hA5A5_0000 + offset)
         fail($sformatf("a commit acknowledged during the reset was done again after it: %h", word));
-      if (last_ack_cfg_edge > reset_rise_cfg_edge && word[31:0] != 0)
+      if (commit_ack > reset_rise_cfg_edge && word[31:0] != 0)
         fail($sformatf("a commit done after the reset used the staging register of before: %h", word));
       table_shadow[200] = word;
       table_known[200] = 1;
