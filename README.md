@@ -31,7 +31,7 @@ signoff/pending with its figure.
 | SLVT share | ≤ 35% | 1.20% | r04 |
 | Static IR drop, block share | ≤ 1% per rail | 3.18% VDD, 4.26% VSS (open) | r04 |
 | DRC, LVS (metal traced), equivalence, crossings | clean | pass | r04 |
-| Bench | 12 runs pass | 7 pass; sizes, lock, slip, resets, weights fail (open) | r04 |
+| Bench | 12 runs pass | 12 pass (`make ci-function` at commit b713c0b); in r04, 5 failed | CI |
 | Coverage, mutants | ≥ 90% lines and branches | not yet measured (need every run to pass) | |
 
 ## What is closed and what is open
@@ -42,11 +42,13 @@ synthesis to GDS with hand-off views, and the project's own checks (clock
 trees, clock pairs, SLVT share, utilization, scan shift and four-state reset),
 each of which is seen to refuse a bad input (`make checks-cases`).
 
-Open: five bench runs, and with them coverage, mutants and gate-level
-simulation; hold on two scan inputs (a fix is in the flow, not yet through
-sign-off); IR drop, which needs a denser grid over the macro rows; review case
-C2 (a τ wrap repeats or skips a symbol). The RTL is not frozen yet, since the
-bench runs may still call for RTL changes. See signoff/pending and
+Open: coverage, mutants (the unmutated baseline fails the resets run on the
+netlist that mutation reads) and gate-level simulation on the new RTL; the
+routed layout predates the last RTL fixes (b713c0b) and has to be rebuilt;
+hold on two scan inputs (a fix is in the flow, not yet through sign-off); IR
+drop, which needs a denser grid over the macro rows; review case C2 (a τ wrap
+repeats or skips a symbol). The RTL is not frozen yet, since coverage and
+mutants may still call for RTL changes. See signoff/pending and
 doc/design_review.rst.
 
 ## Using it
