@@ -62,6 +62,8 @@ module chan_clocks (
   logic rst_n_synced;
   logic div2_seen;
   logic div4_seen;
+  logic rst_to_div2;
+  logic rst_to_div4;
 
   chan_sync u_rst_sync (
     .clk (clk_core_root),
@@ -79,6 +81,13 @@ module chan_clocks (
   // one of its own edges, which we predict from the counter, because a divided
   // clock rises where its counter bit falls. rst_core is held until both
   // domains have been reset, so a short rst_n pulse reaches all three.
+  //
+  // The divided domains' reset registers take rst_core through rst_to_div2 and
+  // rst_to_div4, which change only on clk_core edges where their divided clock
+  // does not rise: on the edges into counts 1 and 3, and into counts 2 and 3.
+  // Each holds the value that rst_core had before the next divided edge, so the
+  // crossing is a full clk_core cycle and is taken alike whichever of the two
+  // clocks a zero-delay simulation of the netlist advances first.
   /* verilator lint_off BLKSEQ */
   always_ff @(posedge clk_core_root) begin
     logic [1:0] count_next;
@@ -105,6 +114,12 @@ module chan_clocks (
     rst_core_next = ~rst_n_synced | (rst_core & ~(div2_cleared & div4_cleared));
 
     rst_core <= rst_core_next;
+    if (count_next[0]) begin
+      rst_to_div2 <= rst_core_next;
+    end
+    if (count_next[1]) begin
+      rst_to_div4 <= rst_core_next;
+    end
     div2_seen <= rst_core_next & div2_cleared;
     div4_seen <= rst_core_next & div4_cleared;
 
@@ -120,11 +135,11 @@ module chan_clocks (
   /* verilator lint_on BLKSEQ */
 
   always_ff @(posedge clk_div2) begin
-    rst_div2 <= rst_core;
+    rst_div2 <= rst_to_div2;
   end
 
   always_ff @(posedge clk_div4) begin
-    rst_div4 <= rst_core;
+    rst_div4 <= rst_to_div4;
   end
 
   // Register port reset
