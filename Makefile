@@ -173,14 +173,15 @@ check-floorplan-cases:
 include tools/equiv.mk
 include scripts/checks.mk
 
-# Landing checks: the RTL's function, the flow through placement with its
-# checks, and the placed netlist's equivalence with the RTL
+# Landing checks: the bench on the RTL with its coverage and mutants, the flow
+# through placement with its checks, and the placed netlist's equivalence with
+# the RTL
 .PHONY: ci ci-function ci-layout
 
 ci: ci-function ci-layout
 
 ci-function:
-	$(PINNED) signoff run signoff/chan.toml --only lock,design,bench --out build/signoff/ci-function
+	$(PINNED) signoff run signoff/chan.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 
 ci-layout: place check-floorplan check-floorplan-cases early equiv
 
