@@ -998,6 +998,8 @@ module chan_tb;
     int lock_block;
     int wrap_blocks [$];
     int previous_slips;
+    bit [31:0] error_value;
+    bit [31:0] smallest_error;
     loop_view_t view;
     plan_carrier(0, 128, 0, 100, 12000.0, 0.7, 1.0, 2.6, 1);
     plan_carrier(1, 128, 128, 403, 12000.0, 0.1, 1.0, 2.6, 1);
@@ -1055,6 +1057,29 @@ module chan_tb;
       fail($sformatf("carrier 1 did not slip and slip back within eight blocks (%0d changes)",
                      wrap_blocks.size()));
     $display("carrier 1: slips at blocks %0d and %0d cancel", wrap_blocks[0] - 1, wrap_blocks[1] - 1);
+
+    // LOCK_LEVEL 0 admits no block error, so no carrier may show lock; with LOCK_BLOCKS 1
+    // lock follows each block's error alone, so a threshold that is too high shows at once
+    write_setting(ADDR_LOCK_LEVEL, 32'd0);
+    write_setting(ADDR_LOCK_BLOCKS, 32'd1);
+    resume();
+    for (int c = 0; c < 3; c++) wait_carrier_blocks(c, carrier_updates[c] + 2);
+    lock_block = carrier_updates[0];
+    smallest_error = 32'h00FF_FFFF;
+    while (carrier_updates[0] < lock_block + 8) begin
+      for (int c = 0; c < 3; c++) begin
+        reg_read(ADDR_DESC + 4 * c + 2, track_value);
+        if (track_value[16]) fail($sformatf("TRACK[%0d] shows lock with LOCK_LEVEL 0", c));
+        reg_read(ADDR_DESC + 4 * c + 3, error_value);
+        error_value = error_value[23] ? 32'(-$signed(error_value[23:0])) : 32'(error_value[23:0]);
+        if (error_value < smallest_error) smallest_error = error_value;
+        check_register(ADDR_DESC + 4 * c + 3);
+      end
+      wait_core(900);
+    end
+    quiesce();
+    check_all_registers();
+    $display("LOCK_LEVEL 0: no lock shown, smallest |E| read %0d", smallest_error);
   endtask
 
   // a symbol-rate offset each way: slips counted, lock kept across them
