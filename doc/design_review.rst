@@ -157,3 +157,13 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - The clk_core reset register stays asserted until both divided domains
        have taken their reset.
      - bench ``resets`` (short pulse in traffic)
+   * - C5
+     - In a zero-delay netlist a divided clock rises a delta after the divider
+       flop, so on a common edge the divided reset registers took the new
+       ``rst_core`` and the clk_div4 domain entered reset a cycle early. The
+       resets run failed at gate level and on the mutants' netlist (run 05).
+     - serious
+     - Each divided domain takes a clk_core copy of ``rst_core`` that changes
+       only on edges where that clock does not rise, one clk_core cycle ahead.
+     - sign-off gatesim ``resets`` on both netlists and the mutants' baseline
+       (run 06)
