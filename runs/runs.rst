@@ -7,7 +7,9 @@ Run                        Stage reached       WNS (ps)   TNS (ps)  Hold (ps)   
 r01_first_synthesis        netlist             +13 est.   0         not timed   n/a       n/a  9,368 µm² of cells
 r02_first_placement        placed              +52.0      0         not judged  n/a       n/a  54.7% of 33,804 µm²
 r03_clock_trees_and_route  routed              +43.0 grt  0         +10.0 grt   0         0    56% of 33,078 µm²
-r04_first_signoff          sign-off, 6 failed +52.4      0         -6.4 FF     0         0    11,178 µm² of cells
+r04_first_signoff          sign-off, 6 failed  +52.4      0         -6.4 FF     0         0    11,178 µm² of cells
+r05_hold_fix_signoff       sign-off, 4 open    +44.8      0         +7.9 FF     0         0    11,110 µm² of cells
+r06_reset_fix_and_grid     sign-off, IR open   +42.0      0         +0.9 FF     0         0    11,044 µm² of cells
 =========================  ==================  =========  ========  ==========  ========  ===  ===================
 
-WNS and hold of r03 are the flow's own at global route; r04's are sign-off's (setup at SS, hold at FF). Each run has its record beside this table.
+WNS and hold of r03 are the flow's own at global route; from r04 on they are sign-off's (setup at SS, hold at FF). Each run has its record beside this table.
