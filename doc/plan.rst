@@ -456,7 +456,8 @@ no false path or clock group between them.
      - τ, track and error read back, timed
    * - clk_core reset register
      - clk_div2, clk_div4 reset registers
-     - timed, fixed release order
+     - through a clk_core copy for each divided domain that changes only on
+       edges where that clock does not rise, timed as one clk_core cycle
    * - clk_cfg request
      - clk_core
      - two-flop synchronizer on the request, address and data held and qualified
@@ -567,5 +568,40 @@ and 27 mW for the SRAMs (1.5 mW each), about 86 mA per rail at 0.7 V, or
 SoC's M8 and M9 grid and bumps add their drop to ours. The block therefore takes
 1% (7 mV) from its feed points to every cell, and leaves 2% to the SoC, which
 the integration notes state with the feed assumption. We assume the SoC crosses
-our M7 straps with an M8 strap of each rail every 30 µm, and the sign-off feed
-points are those crossings.
+our M7 straps with an M8 strap of each rail every 30 µm, VSS's on the south
+edge and VDD's half way between, and the sign-off feed points are those
+crossings.
+
+Sign-off takes the SRAMs' power from their Liberty views, which give 3 to
+5.9 mW for each SRAM at our clock rates, two to four times the estimate above.
+At that power the SRAMs draw 102 of the block's 134 mW (run 05), and a register
+file 8.4 µm wide that one M5 strap of each rail crossed dropped 30 mV. The grid
+therefore has these straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of each rail
+     - Where
+   * - M5
+     - 0.12 µm
+     - 2.7 µm
+     - over the standard cells
+   * - M5
+     - 0.12 µm
+     - 1.08 µm
+     - over each SRAM, on its M4 supply bars
+   * - M6
+     - 0.288 µm
+     - 2.7 µm
+     - everywhere
+   * - M7
+     - 0.544 µm (the widest the layer allows)
+     - 5 µm
+     - everywhere, to the south edge for the first VSS crossing
+
+The power straps take about 12% of M5's tracks outside the SRAMs, 25% of M6's
+and 22% of M7's. At 5.4 µm (run 06) a row that ended beside an SRAM
+could reach 4 µm past its last strap, and a clock buffer there dropped 7.8 mV.
