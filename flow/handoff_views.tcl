@@ -21,15 +21,16 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name chan_$corner $out/chan_$corner.lib
 
-if {$corner ne "slow"} return
+# The abstract and the SDC are written once, with the slow corner.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/chan.lef
 
-write_abstract_lef -bloat_occupied_layers $out/chan.lef
-
-# Each mode's SDC as the layout resolves it: the first named mode replaces
-# the model's constraints, and shift gets a scene before its SDC is read.
-read_sdc -mode func $::env(FUNC_SDC_FILE)
-set_mode shift
-define_scene shift -mode shift -liberty $::env(HANDOFF_LIBS)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-write_sdc -mode func $out/chan_func.sdc
-write_sdc -mode shift $out/chan_shift.sdc
+    # Each mode's SDC as the layout resolves it: the first named mode replaces
+    # the model's constraints, and shift gets a scene before its SDC is read.
+    read_sdc -mode func $::env(FUNC_SDC_FILE)
+    set_mode shift
+    define_scene shift -mode shift -liberty $::env(HANDOFF_LIBS)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    write_sdc -mode func $out/chan_func.sdc
+    write_sdc -mode shift $out/chan_shift.sdc
+}
