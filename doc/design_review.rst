@@ -79,7 +79,8 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - serious
      - Block share 1% from the SoC's M8 feed points; SoC 2%, stated in the
        integration notes.
-     - sign-off ir with the feed points as power sources
+     - sign-off ir with the feed points as power sources (run 07: 6.34 mV
+       on VDD and 6.03 mV on VSS, limit 7 mV)
    * - R10
      - Divider flops sit at the clk_core root; in shift the divided branches lead
        clk_core by 50 to 80 ps.
@@ -166,4 +167,4 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - Each divided domain takes a clk_core copy of ``rst_core`` that changes
        only on edges where that clock does not rise, one clk_core cycle ahead.
      - sign-off gatesim ``resets`` on both netlists and the mutants' baseline
-       (run 06)
+       (runs 06 and 07)

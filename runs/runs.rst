@@ -10,6 +10,8 @@ r03_clock_trees_and_route  routed              +43.0 grt  0         +10.0 grt   
 r04_first_signoff          sign-off, 6 failed  +52.4      0         -6.4 FF     0         0    11,178 µm² of cells
 r05_hold_fix_signoff       sign-off, 4 open    +44.8      0         +7.9 FF     0         0    11,110 µm² of cells
 r06_reset_fix_and_grid     sign-off, IR open   +42.0      0         +0.9 FF     0         0    11,044 µm² of cells
+r07_m5_pitch_signoff       all met, row stale  +44.3      0         +3.7 FF     0         0    11,071 µm² of cells
+r08_signoff_pass           SIGNOFF PASS        +44.3      0         +3.7 FF     0         0    11,071 µm² of cells
 =========================  ==================  =========  ========  ==========  ========  ===  ===================
 
 WNS and hold of r03 are the flow's own at global route; from r04 on they are sign-off's (setup at SS, hold at FF). Each run has its record beside this table.
