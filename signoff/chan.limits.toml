@@ -82,3 +82,10 @@ input_ns = [0.0, 0.425]
 [[goal]]
 figure = "bench_block_cycles"
 max = 1024
+
+# outline at RTL freeze: the 3:2 rectangle that 54% starting utilization
+# gives at IFFT_MAX_POINTS = 256 with all 18 SRAMs (35,444 um2 at the first
+# placement of that size), with about 1.5% for later netlist growth
+[[goal]]
+figure = "die_area_um2"
+max = 36000
