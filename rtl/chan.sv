@@ -1,6 +1,6 @@
 // Staysail-CHAN channelizer, top level
 module chan #(
-  parameter int IFFT_MAX_POINTS = 128
+  parameter int IFFT_MAX_POINTS = 256
 ) (
   input  logic        clk_core,
   input  logic        div_sync,

@@ -1,7 +1,7 @@
 // Bit-exact reference model of the channelizer, block by block
 package chan_model_pkg;
 
-  localparam int IFFT_MAX_POINTS = 128;
+  localparam int IFFT_MAX_POINTS = 256;
   localparam int FFT_POINTS = 1024;
   localparam int HOP = 512;
   localparam int SLOTS = 1024;
