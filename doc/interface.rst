@@ -110,7 +110,13 @@ East port
 ---------
 
 The east port sends each enabled carrier's kept samples of each block as
-N_c/4 beats, in the order of the carriers' start slots. The beats of one carrier
+N_c/4 beats, in the order of the carriers' start slots. The block after a wrap
+of the carrier's delay has N_c/4+1 beats (wrap up, the extra beat first) or
+N_c/4−1 beats (wrap down, the first beat left out), as the specification's
+window adjustment states, and ``east_block`` marks the first beat sent. Each
+received symbol then arrives exactly once and in order, as long as the carriers
+are allocated by the specification's rule (a tracked carrier starts at slot 16
+or above, with the 16 slots below it idle). The beats of one carrier
 are consecutive clk_div4 cycles. Between carriers there may be idle cycles with
 ``east_valid`` at 0. At full load (all 1,024 slots used) a gap can appear in the
 first blocks after reset or after a change of carrier sizes, where a carrier
@@ -185,15 +191,21 @@ ignored, and unmapped addresses read 0 and ignore writes.
    * - 0x230
      - ``STATUS``
      - R, write 1 to clear
-     - [0] ``ALIGN_ERROR``, [1] ``PHASE_ERROR``
+     - [0] ``ALIGN_ERROR``, [1] ``PHASE_ERROR``, [2] ``SYMBOL_LOST``
    * - 0x231
      - ``MISMATCH``
      - R, any write clears
-     - [15:0] slots whose weight entry names another carrier
+     - [15:0] slots whose weight entry names another carrier (saturates at
+       65,535)
    * - 0x232
      - ``PASS_COUNT``
      - R
      - [15:0] weighting passes begun since reset
+   * - 0x233
+     - ``LOST``
+     - R, any write clears
+     - [15:0] symbols lost because an extra beat had no room (saturates at
+       65,535)
 
 The weight table is not reset. The slip count wraps at 16 bits and counts net
 slips (see the specification's timing loop).
@@ -238,6 +250,15 @@ Where requests meet
      - Performed normally.
    * - SRAM read and write of one address in one cycle
      - Never issued by the design.
+   * - A wrap up of carrier c in the pass where a descriptor write gives slot
+       S_c−1 to another carrier
+     - The room is judged from the pass's shadow descriptors: the symbol is
+       lost and counted. A write that frees the guard group gives room from the
+       pass that it applies to.
+   * - A wrap up and a wrap down of one carrier in consecutive blocks
+     - Each block is adjusted on its own: one beat more, then one fewer.
+   * - ``SYMBOL_LOST`` cleared in the cycle that a loss sets it
+     - The bit stays set.
    * - ``LOOP_GAIN`` or ``LOCK_*`` written while a loop update runs
      - The update takes the values as they stand when the carrier's last beat
        passes.
@@ -278,7 +299,8 @@ clk_div4 domain enters reset, 8 to 11 clk_core edges after ``rst_n`` falls.
 In reset: west samples are dropped; ``east_valid`` is 0; the register file
 takes its reset values, no register access begins, and ``PASS_COUNT`` restarts.
 The block count restarts, so the first block after reset needs 1,024 new samples.
-Each carrier's τ, integ, slopes, run count and slip count return to 0.
+Each carrier's τ, integ, slopes, window count w, w_last, run count and slip
+count return to 0.
 
 While ``rst_cfg_n`` is low the clk_cfg side of the port ignores ``cfg_req``,
 ``cfg_ack`` is 0, and the register file in clk_core keeps its contents. Like

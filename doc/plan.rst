@@ -6,7 +6,7 @@ complex sample stream of 531.25 Msample/s on its west edge, splits it into up to
 eight carriers with an overlap-save filter bank of 1,024 points and 50% overlap,
 corrects each carrier's symbol timing, and hands two complex samples per
 clk_div4 cycle to the carrier equalizers on its east edge. It is one flat level,
-top module ``chan``, in ASAP7 at 1.0625 GHz, with 17 SRAM macros.
+top module ``chan``, in ASAP7 at 1.0625 GHz, with 18 SRAM macros.
 
 The register map, the port behaviour and the reset behaviour are in the interface
 specification (doc/interface.rst). This document defines what the block computes,
@@ -246,12 +246,14 @@ East port
 
 Carrier c's kept samples n = N_c/2 to N_c−1 of block b go out in natural order,
 two per beat: beat i carries sample N_c/2+2i in lane 0 (``east_i0``, ``east_q0``)
-and sample N_c/2+2i+1 in lane 1 (``east_i1``, ``east_q1``), so a carrier gives
-N_c/4 beats per block. ``east_tag`` is the carrier number, both ``east_valid``
-bits are high, and ``east_block`` is high on the carrier's first beat of the
-block. Carriers go out in slot order, each as soon as its IFFT output is
-complete. Beats without data have ``east_valid`` low; the other east outputs
-then hold their last values.
+and sample N_c/2+2i+1 in lane 1 (``east_i1``, ``east_q1``), so a carrier normally
+gives N_c/4 beats per block, i = 0 to N_c/4−1. A block that follows a wrap of the
+carrier's delay gives one beat more or one fewer (see Window adjustment below):
+beats i = −1 to N_c/4−1 or i = 1 to N_c/4−1. ``east_tag`` is the carrier number,
+both ``east_valid`` bits are high, and ``east_block`` is high on the first beat
+that the carrier sends in the block. Carriers go out in slot order, each as soon
+as its IFFT output is complete. Beats without data have ``east_valid`` low; the
+other east outputs then hold their last values.
 
 Timing loop
 -----------
@@ -275,24 +277,91 @@ ki from ``LOOP_GAIN``, if the descriptor's loop enable was set for that block::
 τ is the carrier's delay in subband samples, Q1.23 (2^23 is one sample), so it
 is kept modulo one symbol in [−1, +1). A positive error means the symbols are
 sampled late, and τ grows. When t leaves [−2^23, 2^23) the delay wraps by one
-symbol, which repeats or skips one symbol at the next block boundary. The
-slip counter then changes: it increments on a wrap, unless the carrier's previous
+symbol: a wrap up (t ≥ 2^23) takes one symbol off the delay and a wrap down
+(t < −2^23) adds one. The block that uses the new slope would then skip or repeat
+one symbol at its start, and the window adjustment below makes up for it. The
+slip counter also changes: it increments on a wrap, unless the carrier's previous
 wrap was in the other direction and no more than eight of the carrier's loop
 updates ago, in which case it decrements (the two slips cancel) and the carrier
 is left with no previous wrap. The counter therefore counts net slips.
 
+Each carrier also keeps a two-bit window count w, which a wrap up increments and
+a wrap down decrements, modulo 4. It is 0 after reset and changes only in a loop
+update.
+
 The new slope is slope_c = wrap24((−2·τ) >>> log2(N_c)), in turns·2^24 per bin.
-It is stored under the block's parity, and the weighting pass of block b uses the
-slope stored under parity b mod 2, so the correction measured in block b applies
-from block b+2 exactly. Slopes start at 0.
+It is stored with the new w under the block's parity, and the weighting pass of
+block b uses the slope and w stored under parity b mod 2, so the correction
+measured in block b applies from block b+2 exactly. Slopes start at 0.
 
 Lock: each block whose |E| is below ``LOCK_LEVEL`` increments the carrier's run
 count (it saturates at 255), and a block at or above the level clears it. The
 carrier's lock bit is set while the run count is at least ``LOCK_BLOCKS``.
 
-With the loop enable clear, τ, integ, the slope, the run count, the lock bit and
-the slip state hold, while prev and ``ERROR`` are still updated. The loop gains
-and lock settings are taken as they stand when the carrier's last beat passes.
+With the loop enable clear, τ, integ, w, the stored slope and w, the run count,
+the lock bit and the slip state hold, while prev and ``ERROR`` are still updated.
+The loop gains and lock settings are taken as they stand when the carrier's last
+beat passes.
+
+Window adjustment
+-----------------
+
+A wrap moves the carrier's output window by exactly one symbol between the two
+blocks that use the old and the new slope. Since τ + 2^24·(number of wraps up −
+number of wraps down) changes smoothly, the stream stays continuous if the block
+after a wrap up sends one symbol more, from the samples just before its kept
+half, and the block after a wrap down leaves out its first symbol, which repeats
+the last one of the block before.
+
+The weighting pass decides this at carrier c's first slot. It takes the w stored
+under the block's parity and compares it with w_last, the value that carrier c
+took at its first slot in the last pass that served it (0 after reset). Then
+w_last takes the new value, and with d = (w − w_last) mod 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Block of carrier c
+     - Beats
+   * - 0 or 2
+     - as normal (2 arises only when the loop enable changes between blocks, and
+       the stream then jumps by two symbols)
+     - N_c/4
+   * - 1, with room
+     - an extra first beat with samples N_c/2−2 (lane 0) and N_c/2−1 (lane 1)
+     - N_c/4+1
+   * - 1, without room
+     - as normal; the symbol is lost, ``SYMBOL_LOST`` is set and ``LOST``
+       increments
+     - N_c/4
+   * - 3
+     - beat 0 (samples N_c/2 and N_c/2+1) is not sent
+     - N_c/4−1
+
+The extra beat has room when S_c ≥ 16 and no enabled carrier of the pass claims
+slot S_c−1, so that the 16 slots below the carrier's range, its guard group, are
+idle. The reorder buffer keeps the extra samples in the place of the guard
+group's last two kept samples, and the guard group's four beats of port time
+make up for the extra beat. Samples N_c/2−2 and N_c/2−1 lie just outside the
+kept half, so they carry a little more of the circular wrap than the kept
+samples: the filters' tails reach them.
+
+Symbol rates and slot allocation
+--------------------------------
+
+Carrier c runs at N_c × 531.25 MHz / 1,024 subband samples per second, so its
+nominal symbol rate is N_c × 531.25 MHz / 2,048: 4.15 Mbaud at 16 points and
+66.4 Mbaud at 256. The loop tracks a symbol rate within ±1,000 ppm of nominal.
+At an offset r the delay drifts by r·N_c/2 samples a block, so a carrier wraps
+every 4/(r·N_c) blocks, about every 16 blocks for a 256-point carrier at
+1,000 ppm and every 12,000 blocks (about 1,300 times a second) at 20 ppm.
+
+Software that programs the carriers keeps this rule: every carrier with the
+loop enabled starts at slot 16 or above and has its guard group idle, so the
+tracked carriers with their guard groups take at most 1,024 slots. A carrier
+whose guard group is taken still works, but each wrap up loses one symbol,
+which ``SYMBOL_LOST`` and ``LOST`` report. A wrap down never needs room.
 
 Latency budget of the loop
 --------------------------
@@ -302,9 +371,9 @@ IFFT output is complete N_c + N_max + P cycles later, where P is about 100 cycle
 of pipeline. The packer serves carriers in slot order at the rate the slots
 arrive, so c's last beat leaves at most 3·N_max + P after s_c, the worst case
 being a small carrier queued behind the largest one. The Gardner sum, the loop
-filter and the crossing into clk_core add under 20 cycles. The slope is therefore
-ready 3·N_max + 120 cycles after s_c: 504 at 128 points, 888 at 256 and 1,656 at
-512. Carrier c's first slot in block b+2 comes at least 2,048 cycles after s_c,
+filter and the crossing into clk_core add under 20 cycles, and the extra beats of
+at most eight carriers ahead of c under 32. The slope is therefore ready
+3·N_max + 152 cycles after s_c: 920 at 256 points and 1,688 at 512. Carrier c's first slot in block b+2 comes at least 2,048 cycles after s_c,
 less the distance the carrier's start slot may have moved down in between, which
 is at most 1,024 − N_c.
 
