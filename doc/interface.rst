@@ -83,6 +83,18 @@ Ports
 Every port is registered right behind the pin. ``scan_out`` reads 0 in the RTL and
 is joined to the chains when scan is inserted.
 
+Test mode
+---------
+
+With ``test_mode`` high every clock root takes ``scan_clk``: clk_core, clk_div2,
+clk_div4 and clk_cfg each step once on every ``scan_clk`` rising edge, and the
+divider outputs are not used. With ``scan_en`` low as well (scan capture) the
+block works as in functional mode, with all four clocks equal. The west side
+then takes a sample on every edge with ``west_valid`` high, so a block of 512
+samples needs ``west_valid`` low on at least every other edge; the
+``west_block`` check (``ALIGN_ERROR``) counts samples as in functional mode.
+With ``scan_en`` high the flops shift (``shift`` mode).
+
 Divided clocks
 --------------
 
