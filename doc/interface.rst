@@ -122,13 +122,15 @@ East port
 ---------
 
 The east port sends each enabled carrier's kept samples of each block as
-N_c/4 beats, in the order of the carriers' start slots. The block after a wrap
-of the carrier's delay has N_c/4+1 beats (wrap up, the extra beat first) or
+N_c/4 beats, in the order of the carriers' start slots. The first block that
+uses the slope of a loop update that wrapped (normally two blocks later) has
+N_c/4+1 beats (wrap up, the extra beat first) or
 N_c/4−1 beats (wrap down, the first beat left out), as the specification's
 window adjustment states, and ``east_block`` marks the first beat sent. Each
 received symbol then arrives exactly once and in order, as long as the carriers
-are allocated by the specification's rule (a tracked carrier starts at slot 16
-or above, with the 16 slots below it idle). The beats of one carrier
+are allocated by the specification's rule (a carrier whose loop is enabled, or
+was in its last two blocks, starts at slot 16 or above, with the 16 slots below
+it idle). The beats of one carrier
 are consecutive clk_div4 cycles. Between carriers there may be idle cycles with
 ``east_valid`` at 0. At full load (all 1,024 slots used) a gap can appear in the
 first blocks after reset or after a change of carrier sizes, where a carrier
@@ -271,6 +273,9 @@ Where requests meet
      - Each block is adjusted on its own: one beat more, then one fewer.
    * - ``SYMBOL_LOST`` cleared in the cycle that a loss sets it
      - The bit stays set.
+   * - A write to ``LOST`` or ``MISMATCH`` in the clk_core cycle of an event
+     that it counts
+     - The counter reads 1 afterwards: the clear comes first.
    * - ``LOOP_GAIN`` or ``LOCK_*`` written while a loop update runs
      - The update takes the values as they stand when the carrier's last beat
        passes.
@@ -311,8 +316,9 @@ clk_div4 domain enters reset, 8 to 11 clk_core edges after ``rst_n`` falls.
 In reset: west samples are dropped; ``east_valid`` is 0; the register file
 takes its reset values, no register access begins, and ``PASS_COUNT`` restarts.
 The block count restarts, so the first block after reset needs 1,024 new samples.
-Each carrier's τ, integ, slopes, window count w, w_last, run count and slip
-count return to 0.
+Each carrier's τ, integ, window count w, w_last, the stored slopes and w of
+both parities, run count and slip count return to 0, and the carrier has no
+previous wrap.
 
 While ``rst_cfg_n`` is low the clk_cfg side of the port ignores ``cfg_req``,
 ``cfg_ack`` is 0, and the register file in clk_core keeps its contents. Like

@@ -247,8 +247,9 @@ East port
 Carrier c's kept samples n = N_c/2 to N_c−1 of block b go out in natural order,
 two per beat: beat i carries sample N_c/2+2i in lane 0 (``east_i0``, ``east_q0``)
 and sample N_c/2+2i+1 in lane 1 (``east_i1``, ``east_q1``), so a carrier normally
-gives N_c/4 beats per block, i = 0 to N_c/4−1. A block that follows a wrap of the
-carrier's delay gives one beat more or one fewer (see Window adjustment below):
+gives N_c/4 beats per block, i = 0 to N_c/4−1. The first block that uses the slope
+of a loop update that wrapped, normally block b+2 for a wrap in block b, gives one
+beat more or one fewer (see Window adjustment below):
 beats i = −1 to N_c/4−1 or i = 1 to N_c/4−1. ``east_tag`` is the carrier number,
 both ``east_valid`` bits are high, and ``east_block`` is high on the first beat
 that the carrier sends in the block. Carriers go out in slot order, each as soon
@@ -290,7 +291,8 @@ a wrap down decrements, modulo 4. It is 0 after reset and changes only in a loop
 update.
 
 The new slope is slope_c = wrap24((−2·τ) >>> log2(N_c)), in turns·2^24 per bin.
-It is stored with the new w under the block's parity, and the weighting pass of
+It is stored with the new w under the block's parity after every block of the
+carrier, and the weighting pass of
 block b uses the slope and w stored under parity b mod 2, so the correction
 measured in block b applies from block b+2 exactly. Slopes start at 0.
 
@@ -298,8 +300,10 @@ Lock: each block whose |E| is below ``LOCK_LEVEL`` increments the carrier's run
 count (it saturates at 255), and a block at or above the level clears it. The
 carrier's lock bit is set while the run count is at least ``LOCK_BLOCKS``.
 
-With the loop enable clear, τ, integ, w, the stored slope and w, the run count,
-the lock bit and the slip state hold, while prev and ``ERROR`` are still updated.
+With the loop enable clear, τ, integ, w, the run count, the lock bit and the slip
+state hold, while prev and ``ERROR`` are still updated, and the slope of the held
+τ is stored with the held w under the block's parity. Two blocks after the loop
+enable is cleared both parities therefore hold the same slope and w.
 The loop gains and lock settings are taken as they stand when the carrier's last
 beat passes.
 
@@ -315,8 +319,9 @@ the last one of the block before.
 
 The weighting pass decides this at carrier c's first slot. It takes the w stored
 under the block's parity and compares it with w_last, the value that carrier c
-took at its first slot in the last pass that served it (0 after reset). Then
-w_last takes the new value, and with d = (w − w_last) mod 4:
+took at its first slot in the pass before (0 after reset). Then w_last takes the
+new value, and with d = (w − w_last) mod 4, or d = 0 if the pass before did not
+serve the carrier (its stream then starts afresh):
 
 .. list-table::
    :header-rows: 1
@@ -325,8 +330,8 @@ w_last takes the new value, and with d = (w − w_last) mod 4:
      - Block of carrier c
      - Beats
    * - 0 or 2
-     - as normal (2 arises only when the loop enable changes between blocks, and
-       the stream then jumps by two symbols)
+     - as normal (2 cannot arise while the carrier is served in every pass, since
+       each update changes w by at most one)
      - N_c/4
    * - 1, with room
      - an extra first beat with samples N_c/2−2 (lane 0) and N_c/2−1 (lane 1)
@@ -339,11 +344,13 @@ w_last takes the new value, and with d = (w − w_last) mod 4:
      - beat 0 (samples N_c/2 and N_c/2+1) is not sent
      - N_c/4−1
 
-The extra beat has room when S_c ≥ 16 and no enabled carrier of the pass claims
-slot S_c−1, so that the 16 slots below the carrier's range, its guard group, are
-idle. The reorder buffer keeps the extra samples in the place of the guard
+The extra beat has room when S_c ≥ 16 and no carrier that the pass treats as
+enabled claims slot S_c−1, so that the 16 slots below the carrier's range, its
+guard group, are idle. The reorder buffer keeps the extra samples in the place of the guard
 group's last two kept samples, and the guard group's four beats of port time
-make up for the extra beat. Samples N_c/2−2 and N_c/2−1 lie just outside the
+make up for the extra beat. The Gardner detector sees exactly the beats that are
+sent: its sum and prev include the extra beat and leave out the dropped one.
+Samples N_c/2−2 and N_c/2−1 lie just outside the
 kept half, so they carry a little more of the circular wrap than the kept
 samples: the filters' tails reach them.
 
@@ -354,12 +361,15 @@ Carrier c runs at N_c × 531.25 MHz / 1,024 subband samples per second, so its
 nominal symbol rate is N_c × 531.25 MHz / 2,048: 4.15 Mbaud at 16 points and
 66.4 Mbaud at 256. The loop tracks a symbol rate within ±1,000 ppm of nominal.
 At an offset r the delay drifts by r·N_c/2 samples a block, so a carrier wraps
-every 4/(r·N_c) blocks, about every 16 blocks for a 256-point carrier at
-1,000 ppm and every 12,000 blocks (about 1,300 times a second) at 20 ppm.
+every 4/(r·N_c) blocks. A 256-point carrier wraps about every 16 blocks at
+1,000 ppm and every 780 blocks at 20 ppm, about 1,330 times a second, since
+blocks come at 531.25 MHz / 512 = 1.04 MHz. No rate within the tolerance needs
+more than one adjustment in a block.
 
-Software that programs the carriers keeps this rule: every carrier with the
-loop enabled starts at slot 16 or above and has its guard group idle, so the
-tracked carriers with their guard groups take at most 1,024 slots. A carrier
+Software that programs the carriers keeps this rule: every carrier whose loop
+enable is set, or was set in either of its last two blocks, starts at slot 16 or
+above and has its guard group idle, so these carriers with their guard groups
+take at most 1,024 slots. A carrier
 whose guard group is taken still works, but each wrap up loses one symbol,
 which ``SYMBOL_LOST`` and ``LOST`` report. A wrap down never needs room.
 
@@ -375,7 +385,10 @@ filter and the crossing into clk_core add under 20 cycles, and the extra beats o
 at most eight carriers ahead of c under 32. The slope is therefore ready
 3·N_max + 152 cycles after s_c: 920 at 256 points and 1,688 at 512. Carrier c's first slot in block b+2 comes at least 2,048 cycles after s_c,
 less the distance the carrier's start slot may have moved down in between, which
-is at most 1,024 − N_c.
+is at most 1,024 − N_c. At 256 points the worst case is a 16-point carrier moved
+from slot 1,008 to slot 0, with 1,040 cycles against the 920 needed. At 512 points
+a carrier could only move down by 360 slots between two blocks (2,048 − 1,688),
+so the rule would no longer hold for every move; the block is built at 256.
 
 Memories
 --------

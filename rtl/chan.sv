@@ -89,8 +89,10 @@ module chan #(
   logic [7:0]   lock_blocks;
   logic         align_error;
   logic         mismatch_event;
+  logic         lost_event;
   logic         pass_start;
   logic [383:0] slope;
+  logic [31:0]  slope_window;
   logic [191:0] tau;
   logic [127:0] slip_count;
   logic [7:0]   lock;
@@ -126,6 +128,7 @@ module chan #(
     .align_error      (align_error),
     .phase_error      (phase_error),
     .mismatch_event   (mismatch_event),
+    .lost_event       (lost_event),
     .pass_start       (pass_start),
     .tau              (tau),
     .slip_count       (slip_count),
@@ -208,6 +211,8 @@ module chan #(
   logic        rot_loop_enable;
   logic        rot_first;
   logic        rot_last;
+  logic        rot_extra;
+  logic        rot_fewer;
 
   chan_weight #(
     .IFFT_MAX_POINTS (IFFT_MAX_POINTS)
@@ -232,8 +237,10 @@ module chan #(
     .wt_done          (wt_done),
     .wt_rdata         (wt_rdata),
     .slope            (slope),
+    .slope_window     (slope_window),
     .pass_start       (pass_start),
     .mismatch_event   (mismatch_event),
+    .lost_event       (lost_event),
     .rot_valid        (rot_valid),
     .rot_data         (rot_data),
     .rot_carrier      (rot_carrier),
@@ -242,7 +249,9 @@ module chan #(
     .rot_parity       (rot_parity),
     .rot_loop_enable  (rot_loop_enable),
     .rot_first        (rot_first),
-    .rot_last         (rot_last)
+    .rot_last         (rot_last),
+    .rot_extra        (rot_extra),
+    .rot_fewer        (rot_fewer)
   );
 
   // Subband IFFT
@@ -255,6 +264,8 @@ module chan #(
   logic        ifft_loop_enable;
   logic        ifft_first;
   logic        ifft_last;
+  logic        ifft_extra;
+  logic        ifft_fewer;
 
   chan_ifft #(
     .IFFT_MAX_POINTS (IFFT_MAX_POINTS)
@@ -270,6 +281,8 @@ module chan #(
     .rot_loop_enable  (rot_loop_enable),
     .rot_first        (rot_first),
     .rot_last         (rot_last),
+    .rot_extra        (rot_extra),
+    .rot_fewer        (rot_fewer),
     .ifft_valid       (ifft_valid),
     .ifft_data        (ifft_data),
     .ifft_carrier     (ifft_carrier),
@@ -278,7 +291,9 @@ module chan #(
     .ifft_parity      (ifft_parity),
     .ifft_loop_enable (ifft_loop_enable),
     .ifft_first       (ifft_first),
-    .ifft_last        (ifft_last)
+    .ifft_last        (ifft_last),
+    .ifft_extra       (ifft_extra),
+    .ifft_fewer       (ifft_fewer)
   );
 
   // Output reorder
@@ -305,6 +320,8 @@ module chan #(
     .ifft_loop_enable (ifft_loop_enable),
     .ifft_first       (ifft_first),
     .ifft_last        (ifft_last),
+    .ifft_extra       (ifft_extra),
+    .ifft_fewer       (ifft_fewer),
     .clk_div4         (clk_div4),
     .rst_div4         (rst_div4),
     .beat_valid       (beat_valid),
@@ -335,6 +352,7 @@ module chan #(
     .lock_level       (lock_level),
     .lock_blocks      (lock_blocks),
     .slope            (slope),
+    .slope_window     (slope_window),
     .tau              (tau),
     .slip_count       (slip_count),
     .lock             (lock),

@@ -20,6 +20,8 @@ module chan_ifft #(
   input  logic        rot_loop_enable,
   input  logic        rot_first,
   input  logic        rot_last,
+  input  logic        rot_extra,
+  input  logic        rot_fewer,
 
   output logic        ifft_valid,
   output logic [31:0] ifft_data,
@@ -29,7 +31,9 @@ module chan_ifft #(
   output logic        ifft_parity,
   output logic        ifft_loop_enable,
   output logic        ifft_first,
-  output logic        ifft_last
+  output logic        ifft_last,
+  output logic        ifft_extra,
+  output logic        ifft_fewer
 );
 
   localparam int STAGES = $clog2(IFFT_MAX_POINTS);
@@ -387,7 +391,7 @@ module chan_ifft #(
   // carrier tags in flight
   // Every carrier in the chain has an entry, and at most two passes of eight carriers
   // fit in the chain's latency.
-  logic [10:0] tag_queue [16];
+  logic [12:0] tag_queue [16];
   logic [3:0]  tag_write;
   logic [3:0]  tag_read;
 
@@ -407,10 +411,10 @@ module chan_ifft #(
 
   always_ff @(posedge clk) begin
     if (stage_start[0]) begin
-      tag_queue[tag_write] <= {rot_carrier, rot_start, rot_parity, rot_loop_enable};
+      tag_queue[tag_write] <= {rot_carrier, rot_start, rot_parity, rot_loop_enable, rot_extra, rot_fewer};
     end
     if (stage_start[STAGES]) begin
-      {ifft_carrier, ifft_start, ifft_parity, ifft_loop_enable} <= tag_queue[tag_read];
+      {ifft_carrier, ifft_start, ifft_parity, ifft_loop_enable, ifft_extra, ifft_fewer} <= tag_queue[tag_read];
     end
   end
 

@@ -39,6 +39,7 @@ module chan_regs (
   input  logic         align_error,
   input  logic         phase_error,
   input  logic         mismatch_event,
+  input  logic         lost_event,
   input  logic         pass_start,
   input  logic [191:0] tau,
   input  logic [127:0] slip_count,
@@ -187,6 +188,7 @@ module chan_regs (
   logic file_write;
   logic status_write;
   logic mismatch_write;
+  logic lost_write;
 
   assign local_write = pending & ~weight_access & access_we & ~rst_core;
   assign file_write = local_write
@@ -196,6 +198,7 @@ module chan_regs (
                     || access_addr == 10'h222);
   assign status_write = local_write & (access_addr == 10'h230);
   assign mismatch_write = local_write & (access_addr == 10'h231);
+  assign lost_write = local_write & (access_addr == 10'h233);
 
   // Register file, clocked only for a write or a reset
   logic file_clk;
@@ -244,7 +247,9 @@ module chan_regs (
   // Status and counters
   logic        align_sticky;
   logic        phase_sticky;
+  logic        lost_sticky;
   logic [15:0] mismatch_count;
+  logic [15:0] lost_count;
   logic [15:0] pass_count;
 
   // A status event in the cycle of its clearing write is kept.
@@ -252,9 +257,11 @@ module chan_regs (
     if (rst_core) begin
       align_sticky <= 1'b0;
       phase_sticky <= 1'b0;
+      lost_sticky <= 1'b0;
     end else begin
       align_sticky <= align_error | (align_sticky & ~(status_write & access_wdata[0]));
       phase_sticky <= phase_error | (phase_sticky & ~(status_write & access_wdata[1]));
+      lost_sticky <= lost_event | (lost_sticky & ~(status_write & access_wdata[2]));
     end
   end
 
@@ -265,6 +272,16 @@ module chan_regs (
       mismatch_count <= {15'd0, mismatch_event};
     end else if (mismatch_event && mismatch_count != 16'hffff) begin
       mismatch_count <= mismatch_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      lost_count <= 16'd0;
+    end else if (lost_write) begin
+      lost_count <= {15'd0, lost_event};
+    end else if (lost_event && lost_count != 16'hffff) begin
+      lost_count <= lost_count + 16'd1;
     end
   end
 
@@ -307,9 +324,10 @@ module chan_regs (
         end
         10'h221: read_value[23:0] = lock_level;
         10'h222: read_value[7:0] = lock_blocks;
-        10'h230: read_value[1:0] = {phase_sticky, align_sticky};
+        10'h230: read_value[2:0] = {lost_sticky, phase_sticky, align_sticky};
         10'h231: read_value[15:0] = mismatch_count;
         10'h232: read_value[15:0] = pass_count;
+        10'h233: read_value[15:0] = lost_count;
         default: read_value = 32'd0;
       endcase
     end

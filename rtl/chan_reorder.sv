@@ -3,6 +3,9 @@
 // N-1, and writes each to its natural place in the buffer half of the block's parity.
 // After the carrier's last sample it posts the carrier's tag into a small queue, and
 // the read side reads the posted carriers' words back to back, one beat per cycle.
+// A block that gains a beat after a wrap also keeps samples N/2-2 and N/2-1, in the
+// last word of the idle guard group below the carrier, and starts its read there;
+// a block that loses one starts a word later.
 module chan_reorder #(
   parameter int IFFT_MAX_POINTS = 256
 ) (
@@ -17,6 +20,8 @@ module chan_reorder #(
   input  logic        ifft_loop_enable,
   input  logic        ifft_first,
   input  logic        ifft_last,
+  input  logic        ifft_extra,
+  input  logic        ifft_fewer,
 
   input  logic        clk_div4,
   input  logic        rst_div4,
@@ -32,7 +37,7 @@ module chan_reorder #(
 
   localparam int POSITION_BITS = $clog2(IFFT_MAX_POINTS);
   localparam int LARGEST_SIZE = POSITION_BITS - 4;
-  localparam int BEAT_BITS = POSITION_BITS - 2;
+  localparam int BEAT_BITS = POSITION_BITS - 1;
 
   // output position
   logic [POSITION_BITS-1:0] next_position;
@@ -61,7 +66,23 @@ module chan_reorder #(
   end
 
   assign offset = reversed >> (LARGEST_SIZE - int'(ifft_size));
-  assign index = {ifft_start, 3'b000} + 9'(offset);
+
+  // Samples N/2-2 and N/2-1 leave at even positions N/2-2 and N-2.
+  logic extra_low;
+  logic extra_high;
+
+  assign extra_low = ifft_extra && position == POSITION_BITS'((32'd8 << ifft_size) - 32'd2);
+  assign extra_high = ifft_extra && position == POSITION_BITS'((32'd16 << ifft_size) - 32'd2);
+
+  always_comb begin
+    if (extra_low) begin
+      index = {ifft_start, 3'b000} - 9'd2;
+    end else if (extra_high) begin
+      index = {ifft_start, 3'b000} - 9'd1;
+    end else begin
+      index = {ifft_start, 3'b000} + 9'(offset);
+    end
+  end
 
   // buffer write
   // Word {parity, index/2} of the four macros, lane index mod 2.
@@ -76,7 +97,8 @@ module chan_reorder #(
       write_enable <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        write_enable[bank] <= ifft_valid && position[0] && {ifft_parity, index[8]} == 2'(bank);
+        write_enable[bank] <= ifft_valid && (position[0] || extra_low || extra_high) &&
+                              {ifft_parity, index[8]} == 2'(bank);
       end
     end
   end
@@ -94,7 +116,7 @@ module chan_reorder #(
   // the paths are timed, so the pointers cross without synchronizers. An entry is
   // posted together with the write register of the carrier's last sample, and the
   // read side cannot address that word before the next clk_div4 edge.
-  logic [13:0] queue [16];
+  logic [15:0] queue [16];
   logic [4:0]  queue_write;
   logic [4:0]  queue_read;
 
@@ -108,7 +130,8 @@ module chan_reorder #(
 
   always_ff @(posedge clk_core) begin
     if (ifft_valid && ifft_last) begin
-      queue[queue_write[3:0]] <= {ifft_carrier, ifft_size, ifft_start, ifft_parity, ifft_loop_enable};
+      queue[queue_write[3:0]] <= {ifft_carrier, ifft_size, ifft_start, ifft_parity, ifft_loop_enable, ifft_extra,
+                                  ifft_fewer};
     end
   end
 
@@ -118,6 +141,8 @@ module chan_reorder #(
   logic [5:0]           head_start;
   logic                 head_parity;
   logic                 head_loop_enable;
+  logic                 head_extra;
+  logic                 head_fewer;
   logic                 posted;
   logic                 reading;
   logic [BEAT_BITS-1:0] beat;
@@ -128,10 +153,13 @@ module chan_reorder #(
   logic [2:0]           read_size;
   logic                 read_parity;
   logic                 read_loop_enable;
+  logic                 read_extra;
+  logic                 read_fewer;
 
-  assign {head_carrier, head_size, head_start, head_parity, head_loop_enable} = queue[queue_read[3:0]];
+  assign {head_carrier, head_size, head_start, head_parity, head_loop_enable, head_extra, head_fewer} =
+    queue[queue_read[3:0]];
   assign posted = queue_write != queue_read;
-  assign final_beat = BEAT_BITS'((32'd4 << read_size) - 32'd1);
+  assign final_beat = BEAT_BITS'((32'd4 << read_size) - 32'd1 + 32'(read_extra) - 32'(read_fewer));
   assign advance = !reading || beat == final_beat;
 
   always_ff @(posedge clk_div4) begin
@@ -149,11 +177,13 @@ module chan_reorder #(
   always_ff @(posedge clk_div4) begin
     if (advance && posted) begin
       beat <= '0;
-      read_word <= {head_parity, head_start, 2'b00};
+      read_word <= {head_parity, {head_start, 2'b00} + 8'(head_fewer) - 8'(head_extra)};
       read_carrier <= head_carrier;
       read_size <= head_size;
       read_parity <= head_parity;
       read_loop_enable <= head_loop_enable;
+      read_extra <= head_extra;
+      read_fewer <= head_fewer;
     end else if (!advance) begin
       beat <= beat + 1'b1;
       read_word <= read_word + 1'b1;

@@ -1,8 +1,9 @@
 // Gardner timing detector and loop filter, shared by the eight carriers.
 // Every beat gives one error term from its mid sample and the change of the on-time
 // sample since the carrier's previous beat, and the terms are summed over the block.
-// After the carrier's last beat the loop filter updates its delay, slip count, lock
-// and the slope of the block's parity, in registers behind the carrier's clock gates.
+// After the carrier's last beat the loop filter updates its delay, slip count, lock,
+// window count and the slope of the block's parity, in registers behind the
+// carrier's clock gates.
 module chan_timing (
   input  logic         clk,
   input  logic         rst,
@@ -23,6 +24,7 @@ module chan_timing (
   input  logic [7:0]   lock_blocks,
 
   output logic [383:0] slope,
+  output logic [31:0]  slope_window,
   output logic [191:0] tau,
   output logic [127:0] slip_count,
   output logic [7:0]   lock,
@@ -146,6 +148,7 @@ module chan_timing (
   logic [3:0]         age_state [8];
   logic               direction_state [8];
   logic               wrapped_state [8];
+  logic [1:0]         window_state [8];
 
   logic signed [23:0] old_tau;
   logic signed [23:0] old_integral;
@@ -154,6 +157,7 @@ module chan_timing (
   logic [3:0]         old_age;
   logic               old_direction;
   logic               old_wrapped;
+  logic [1:0]         old_window;
 
   assign old_tau = tau_state[update_carrier];
   assign old_integral = integral_state[update_carrier];
@@ -162,6 +166,7 @@ module chan_timing (
   assign old_age = age_state[update_carrier];
   assign old_direction = direction_state[update_carrier];
   assign old_wrapped = wrapped_state[update_carrier];
+  assign old_window = window_state[update_carrier];
 
   // loop filter
   logic signed [23:0] integral_step;
@@ -197,6 +202,14 @@ module chan_timing (
   assign new_age = wrap ? 4'd0 : age_now;
   assign new_direction = wrap ? wrap_up : old_direction;
 
+  // window count
+  // Counts wraps up less wraps down, modulo 4. The weighting pass compares the
+  // count stored with each slope against the one it last used, and adds or
+  // drops a beat where they differ.
+  logic [1:0] new_window;
+
+  assign new_window = wrap_up ? old_window + 2'd1 : wrap_down ? old_window - 2'd1 : old_window;
+
   // lock
   logic [23:0] magnitude;
   logic [7:0]  new_run;
@@ -206,11 +219,17 @@ module chan_timing (
   assign new_run = (magnitude >= level) ? 8'd0 : (old_run == 8'd255) ? old_run : old_run + 8'd1;
   assign new_lock = new_run >= blocks;
 
-  // slope of the new delay
+  // slope and window count of the block's parity
+  // Written after every block, from the held delay when the loop is off, so two
+  // blocks later both parities agree and no beat is added or dropped.
+  logic signed [23:0] slope_tau;
+  logic [1:0]         kept_window;
   logic signed [25:0] twice_delay;
   logic [23:0]        new_slope;
 
-  assign twice_delay = -(26'(new_tau) <<< 1);
+  assign slope_tau = update_loop_enable ? new_tau : old_tau;
+  assign kept_window = update_loop_enable ? new_window : old_window;
+  assign twice_delay = -(26'(slope_tau) <<< 1);
   assign new_slope = 24'(twice_delay >>> (int'(update_size) + 4));
 
   // per-carrier registers
@@ -250,6 +269,7 @@ module chan_timing (
     logic [3:0]         age_register;
     logic               direction_register;
     logic               wrapped_register;
+    logic [1:0]         window_register;
     logic               lock_register;
     logic [23:0]        error_register;
     logic [31:0]        on_register;
@@ -263,6 +283,7 @@ module chan_timing (
         age_register <= '0;
         direction_register <= 1'b0;
         wrapped_register <= 1'b0;
+        window_register <= '0;
         lock_register <= 1'b0;
       end else begin
         tau_register <= new_tau;
@@ -272,6 +293,7 @@ module chan_timing (
         age_register <= new_age;
         direction_register <= new_direction;
         wrapped_register <= (old_wrapped | wrap) & ~cancel;
+        window_register <= new_window;
         lock_register <= new_lock;
       end
     end
@@ -299,6 +321,7 @@ module chan_timing (
     assign age_state[carrier] = age_register;
     assign direction_state[carrier] = direction_register;
     assign wrapped_state[carrier] = wrapped_register;
+    assign window_state[carrier] = window_register;
     assign held_on[carrier] = on_register;
 
     assign tau[24*carrier +: 24] = tau_register;
@@ -310,10 +333,11 @@ module chan_timing (
     for (genvar parity = 0; parity < 2; parity++) begin : g_parity
       logic        slope_clock;
       logic [23:0] slope_register;
+      logic [1:0]  slope_window_register;
 
       chan_clock_gate u_slope_gate (
         .clk(clk),
-        .enable(rst || (select && update_loop_enable && update_parity == 1'(parity))),
+        .enable(rst || (select && update_parity == 1'(parity))),
         .test_enable(test_enable),
         .gclk(slope_clock)
       );
@@ -321,12 +345,15 @@ module chan_timing (
       always_ff @(posedge slope_clock) begin
         if (rst) begin
           slope_register <= '0;
+          slope_window_register <= '0;
         end else begin
           slope_register <= new_slope;
+          slope_window_register <= kept_window;
         end
       end
 
       assign slope[24*(2*carrier+parity) +: 24] = slope_register;
+      assign slope_window[2*(2*carrier+parity) +: 2] = slope_window_register;
     end
   end
 

@@ -3,8 +3,9 @@
 // and walks slots 0 to 1,023, one per cycle. Each slot is looked up in the shadow
 // descriptors, its bin is read from the spectrum bank and its weight from the table,
 // and the weighted sample goes through the phase ramp and the CORDIC rotator with the
-// carrier's tag. The register port reaches the weight table in the cycles the pass
-// leaves free. Every slot leaves 17 cycles after its lookup, without stalls.
+// carrier's tag. At a carrier's first slot the tag also says whether a wrap of its
+// delay adds or drops a beat. The register port reaches the weight table in the
+// cycles the pass leaves free. Every slot leaves 17 cycles after its lookup.
 module chan_weight #(
   parameter int IFFT_MAX_POINTS = 256
 ) (
@@ -32,9 +33,11 @@ module chan_weight #(
   output logic [31:0]  wt_rdata,
 
   input  logic [383:0] slope,
+  input  logic [31:0]  slope_window,
 
   output logic         pass_start,
   output logic         mismatch_event,
+  output logic         lost_event,
 
   output logic         rot_valid,
   output logic [31:0]  rot_data,
@@ -44,12 +47,14 @@ module chan_weight #(
   output logic         rot_parity,
   output logic         rot_loop_enable,
   output logic         rot_first,
-  output logic         rot_last
+  output logic         rot_last,
+  output logic         rot_extra,
+  output logic         rot_fewer
 );
 
   localparam logic [2:0] MAX_SIZE = (IFFT_MAX_POINTS == 512) ? 3'd5 :
                                     (IFFT_MAX_POINTS == 128) ? 3'd3 : 3'd4;
-  localparam int TAG_BITS = 16;
+  localparam int TAG_BITS = 18;
 
   // pass control
   logic       running;
@@ -223,6 +228,67 @@ module chan_weight #(
   assign first = position == 10'd0;
   assign last = lookup_group == size_mask && lookup_index == 4'hf;
 
+  // window adjustment
+  // At a carrier's first slot the window count stored with its slope is compared
+  // with the count the carrier took at its first slot of the pass before, if that
+  // pass served it. An extra beat needs the guard group below the carrier idle, and
+  // with groups of 16 slots the lookup of the slot just before tells.
+  logic        previous_valid;
+  logic [7:0]  served;
+  logic [7:0]  served_before;
+  logic        continued;
+  logic [15:0] last_window;
+  logic [1:0]  stored_window;
+  logic [1:0]  window_step;
+  logic        room;
+  logic        extra;
+  logic        fewer;
+  logic        lost;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      previous_valid <= 1'b0;
+    end else begin
+      previous_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      served <= '0;
+      served_before <= '0;
+    end else begin
+      if (spectrum_done) begin
+        served_before <= served;
+      end
+      served <= (spectrum_done ? 8'd0 : served) | ((lookup_valid && first) ? 8'd1 << carrier : 8'd0);
+    end
+  end
+
+  assign continued = served_before[carrier];
+  assign stored_window = slope_window[{carrier, shadow_parity} * 2 +: 2];
+  assign window_step = stored_window - last_window[2*carrier +: 2];
+  assign room = start != 6'd0 && !previous_valid;
+  assign extra = first && continued && window_step == 2'd1 && room;
+  assign fewer = first && continued && window_step == 2'd3;
+  assign lost = lookup_valid && first && continued && window_step == 2'd1 && !room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_window <= '0;
+    end else if (lookup_valid && first) begin
+      last_window[2*carrier +: 2] <= stored_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_event <= 1'b0;
+    end else begin
+      lost_event <= lost;
+    end
+  end
+
   // Reloading the ramp at every group start keeps it exact when a lower carrier
   // takes part of this carrier's range. A 16-point carrier also reloads at N/2.
   assign load = lookup_index == 4'd0 || (size == 3'd0 && lookup_index == 4'd8);
@@ -252,7 +318,7 @@ module chan_weight #(
     rd_word <= bin[7:0];
     address_lane <= bin[9:8];
     address_entry <= lookup_index[1:0];
-    address_tag <= {carrier, size, start, shadow_parity, loop_enable, first, last};
+    address_tag <= {carrier, size, start, shadow_parity, loop_enable, first, last, extra, fewer};
     ramp_carrier <= carrier;
     ramp_parity <= shadow_parity;
     ramp_offset <= offset[8:3];
@@ -435,7 +501,7 @@ module chan_weight #(
 
   assign bin_sample = rd_data[32*fetch_lane +: 32];
   assign weight_entry = weight_word[16*fetch_entry +: 16];
-  assign mismatch = fetch_valid && weight_entry[15:13] != fetch_tag[15:13];
+  assign mismatch = fetch_valid && weight_entry[15:13] != fetch_tag[17:15];
 
   logic                operand_valid;
   logic [TAG_BITS-1:0] operand_tag;
@@ -535,12 +601,14 @@ module chan_weight #(
     .out_tag(rot_tag)
   );
 
-  assign rot_carrier = rot_tag[15:13];
-  assign rot_size = rot_tag[12:10];
-  assign rot_start = rot_tag[9:4];
-  assign rot_parity = rot_tag[3];
-  assign rot_loop_enable = rot_tag[2];
-  assign rot_first = rot_tag[1];
-  assign rot_last = rot_tag[0];
+  assign rot_carrier = rot_tag[17:15];
+  assign rot_size = rot_tag[14:12];
+  assign rot_start = rot_tag[11:6];
+  assign rot_parity = rot_tag[5];
+  assign rot_loop_enable = rot_tag[4];
+  assign rot_first = rot_tag[3];
+  assign rot_last = rot_tag[2];
+  assign rot_extra = rot_tag[1];
+  assign rot_fewer = rot_tag[0];
 
 endmodule
