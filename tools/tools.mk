@@ -19,5 +19,8 @@ ORFS := $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow NUM_CORES=$(THREADS) \
 	OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL))
 
+# Repair hook of the timing ECO, in the layout tool's own command
+ECO_REPAIR_TCL := tools/eco_repair.tcl
+
 # A Tcl script in the layout tool
 LAYOUT := $(PINNED) $(LAYOUT_TOOL) -threads $(THREADS) -exit
