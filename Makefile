@@ -6,6 +6,7 @@ SHELL := bash
 include tools/tools.mk
 
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 RESULTS := $(FLOW_DIR)/results/asap7/chan/base
@@ -18,6 +19,7 @@ PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flow/p
 CTS_SCRIPTS := flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/modes.tcl flow/timing_report.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/grt_prepare.tcl flow/grt_finish.tcl flow/drt_finish.tcl flow/modes.tcl \
 	flow/timing_report.tcl
+ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/modes.tcl $(ECO_REPAIR_TCL)
 FINAL_SCRIPTS := flow/config.mk
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 CORNER_LIBS_slow = $(foreach flavour,LVT RVT SLVT,\
@@ -32,7 +34,7 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach master,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(master).lef)
 
-.PHONY: synth floorplan place cts route final handoff images power-sources early check-floorplan \
+.PHONY: synth floorplan place cts route eco final handoff images power-sources early check-floorplan \
 	check-floorplan-cases FORCE
 
 # A stage reruns when the content of its inputs changes: its stamp holds their
@@ -86,24 +88,37 @@ $(RESULTS)/4_cts.def: $(FLOW_DIR)/cts.sha256
 
 # Global route, which stops on overflow or far-missed setup, then detailed
 # route and fill cells
-route: $(RESULTS)/5_route.def
+route: $(RESULTS)/5_3_fillcell.def
 
 $(FLOW_DIR)/route.sha256: $(RESULTS)/4_cts.def FORCE
 	@$(call restamp,$(FLOW_DIR)/cts.sha256 $(ROUTE_SCRIPTS) tools/tools.mk)
 
-$(RESULTS)/5_route.def: $(FLOW_DIR)/route.sha256
+$(RESULTS)/5_3_fillcell.def: $(FLOW_DIR)/route.sha256
 	$(ORFS) do-5_1_grt
 	DEF_SOURCE=$(RESULTS)/5_1_grt.odb DEF_TARGET=$(RESULTS)/5_1_grt.def $(LAYOUT) flow/write_def.tcl
 	sed -n '1,/^$$/p' $(REPORTS)/5_1_grt_timing.rpt
 	cat $(REPORTS)/5_1_grt_hold.rpt
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	DEF_SOURCE=$(RESULTS)/5_3_fillcell.odb DEF_TARGET=$@ $(LAYOUT) flow/write_def.tcl
+
+# Timing ECO on the routed database: what extraction shows under the flow's
+# margins is repaired on the routed wires, which are routed again where they
+# change. The result is 5_route, which the final stage takes.
+eco: $(RESULTS)/5_route.def
+
+$(FLOW_DIR)/eco.sha256: $(RESULTS)/5_3_fillcell.def FORCE
+	@$(call restamp,$(FLOW_DIR)/route.sha256 $(ECO_SCRIPTS) tools/tools.mk)
+
+$(RESULTS)/5_route.def: $(FLOW_DIR)/eco.sha256
+	rm -f $(REPORTS)/5_4_eco_after.rpt
+	ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	DEF_SOURCE=$(RESULTS)/5_route.odb DEF_TARGET=$@ $(LAYOUT) flow/write_def.tcl
 
 # Parasitics, final database, netlist and GDS
 final: $(RESULTS)/6_final.gds
 
 $(FLOW_DIR)/final.sha256: $(RESULTS)/5_route.def FORCE
-	@$(call restamp,$(FLOW_DIR)/route.sha256 $(FINAL_SCRIPTS) tools/tools.mk)
+	@$(call restamp,$(FLOW_DIR)/eco.sha256 $(FINAL_SCRIPTS) tools/tools.mk)
 
 $(RESULTS)/6_final.gds: $(FLOW_DIR)/final.sha256
 	$(ORFS) do-finish
@@ -136,12 +151,17 @@ $(HANDOFF_DIR)/clock_latency.txt: $(RESULTS)/6_final.gds
 	cat $(CHECKS_DIR)/clock/ports_FF.txt >> $@
 
 # Layout pictures of each saved stage
-images: $(foreach stage,3_place 4_cts 5_route 6_final,$(FLOW_DIR)/images/$(stage).png)
+images: $(foreach stage,3_place 4_cts 5_route 6_final,$(FLOW_DIR)/images/$(stage).png) $(FLOW_DIR)/images/units.png
 
 $(FLOW_DIR)/images/%.png: $(RESULTS)/%.def flow/layout_image.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(PLATFORM_LEFS)" \
 		$(PINNED) openroad -exit flow/layout_image.tcl > $(@D)/$*.log 2>&1
+
+# The placed design with its cells and SRAMs coloured by unit
+$(FLOW_DIR)/images/units.png: $(RESULTS)/3_place.def scripts/unit_picture.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/unit_picture.py $< $@ $(filter-out %tech_1x_201209.lef,$(PLATFORM_LEFS))
 
 # Supply feed points for sign-off, from the power grid's M7 straps
 power-sources: $(RESULTS)/2_floorplan.def

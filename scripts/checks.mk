@@ -32,7 +32,7 @@ timing_session = PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DESIGN=$(2) TIMING_CORNER=$
 CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 SRAM_MODELS := $(foreach master,$(CHECK_SRAMS),models/$(master).v)
 
-.PHONY: checks clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim checks-cases
+.PHONY: checks worst-paths clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim checks-cases
 
 checks: clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim
 
@@ -50,6 +50,16 @@ clock-pairs: $(CLOCK_DESIGN)
 	status=0; \
 	$(foreach corner,SS FF,$(call timing_session,$(corner),$<) \
 		$(LAYOUT) scripts/clock_pairs.tcl 2>&1 | tee $(CHECKS_DIR)/clock/pairs_$(corner).log || status=1;) \
+	exit $$status
+
+# Worst setup and hold path of each mode at SS and FF, for the run records
+worst-paths: $(CLOCK_DESIGN)
+	mkdir -p $(CHECKS_DIR)/paths
+	status=0; \
+	$(foreach corner,SS FF,$(foreach mode,func shift,$(call timing_session,$(corner),$<) \
+		TIMING_SDC=constraints/chan_$(mode).sdc $(LAYOUT) scripts/worst_paths.tcl \
+		> $(CHECKS_DIR)/paths/$(mode)_$(corner).txt 2>&1 || status=1; \
+		grep '^WORST\|^FAIL' $(CHECKS_DIR)/paths/$(mode)_$(corner).txt;)) \
 	exit $$status
 
 # SLVT share of the standard cells
