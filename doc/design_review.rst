@@ -140,10 +140,13 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - Each wrap of τ repeats or skips one received symbol, and nothing at the
        east port marks it.
      - serious
-     - Not fixed. Marking or dropping the repeated beat is simple, but sending a
-       skipped symbol needs a spare beat, which a full port lacks. It is listed
-       as open.
-     - bench ``slip`` shows the slip as specified
+     - Window adjustment: a two-bit window count is stored with each slope, and
+       the first block that uses a wrapped slope sends one extra first beat
+       (samples N_c/2−2 and N_c/2−1, kept in the idle guard group below the
+       carrier) or leaves out its repeated first beat. Without room the symbol
+       is lost, ``SYMBOL_LOST`` is set and ``LOST`` counts it.
+     - bench ``wraps`` (both directions against the model and the direct
+       filter, the allocation limit, and one group over it); ``slip``
    * - C3
      - Resizing or disabling one carrier moved every carrier after it to other
        slots, so they read the wrong weights for many blocks.
@@ -168,3 +171,80 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
        only on edges where that clock does not rise, one clk_core cycle ahead.
      - sign-off gatesim ``resets`` on both netlists and the mutants' baseline
        (runs 06 and 07)
+
+.. list-table:: Review of the window adjustment (case C2)
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The loop enable is cleared right after a wrap. The two parities then keep
+       slopes a symbol apart for ever, so the blocks alternate between an extra
+       and a dropped beat, and once software gives the guard group away every
+       other block loses a symbol.
+     - serious
+     - The slope and window count are stored after every block, from the held
+       delay when the loop is off; the guard group is kept for two blocks after
+       the loop is turned off.
+     - bench ``wraps`` (loop turned off after a wrap)
+   * - W2
+     - At 512 points a 512-point carrier moved from slot 512 to 16 gets its
+       slope after its first slot of block b+2 (1,688 cycles needed, 1,552
+       available).
+     - serious
+     - The block is built at 256 points, where the worst case has 1,040 cycles
+       against 920; the specification states the limit of 360 slots at 512.
+     - specification, latency budget of the loop; bench ``b2``
+   * - W3
+     - With a dropped beat, it was open whether the Gardner sum and prev include
+       it.
+     - minor
+     - The detector sees exactly the beats sent.
+     - bench ``wraps`` (the model's ``ERROR`` and τ read back)
+   * - W4
+     - The reset list did not name the stored window counts, so a count kept
+       over a reset would add a beat and later drop one without a wrap.
+     - minor
+     - Reset clears the stored slope and window count of both parities.
+     - bench ``resets``
+   * - W5
+     - The reset list did not name the previous-wrap state of the slip counter.
+     - minor
+     - Reset leaves the carrier with no previous wrap.
+     - bench ``resets``
+   * - W6
+     - A write to ``LOST`` in the cycle of a loss had no stated outcome.
+     - minor
+     - The clear comes first, so the counter reads 1 (as ``MISMATCH``).
+     - interface, where requests meet
+   * - W7
+     - "Enabled carrier" in the room rule could mean the raw enable bit.
+     - minor
+     - A carrier that the pass treats as enabled.
+     - bench ``wraps``
+   * - W8
+     - The wrap interval at 20 ppm was misstated (12,000 blocks).
+     - minor
+     - 780 blocks for a 256-point carrier, about 1,330 wraps a second.
+     - specification
+   * - W9
+     - The widest carrier was given as 66 Mbaud at 128 points.
+     - minor
+     - The block is built at 256 points: 66 Mbaud (33 at 128).
+     - specification
+   * - W10
+     - A carrier enabled again after a gap compared its window count with a
+       stale one and could lose a symbol that was never sent.
+     - minor
+     - The window step is taken as 0 in a pass that follows one that did not
+       serve the carrier.
+     - bench ``wraps``
+   * - W11
+     - "The block after a wrap" could be read as block b+1.
+     - minor
+     - The first block that uses the wrapped slope, normally b+2.
+     - bench ``wraps``

@@ -457,12 +457,48 @@ a block starts a fixed, short time after the bank's last write. Both rules are
 asserted in the RTL. The design never reads and writes one SRAM address in the
 same cycle.
 
-The sizing parameter ``IFFT_MAX_POINTS`` is 128, and 256 and 512 are accepted. The
-plan sets it to the value whose expected placed count is nearest 50,000, and the
-first synthesis gave about 59,100 cells at 128 against 60,300 at 256 (run 01), so
-the block has 17 macros and its widest carrier is 66 Mbaud. At 256 the IFFT gains
-a 128-sample delay line (``u_ifft/u_dl1``, one more fakeregfile_64x64), and at 512
-also a 256-sample one in a fakeregfile_128x64.
+The sizing parameter ``IFFT_MAX_POINTS`` is 256, so the block has the 18 macros
+above and its widest carrier runs at 66 Mbaud (33 Mbaud at 128 points, 133 at
+512). At the first synthesis 128 and 256 points differed by 1.9% in cells (run
+01), less than synthesis settings alone move a count, and both placed about 37%
+above the 50,000 estimate, so the size rule did not separate them and the planned
+value stands. At 128 points the IFFT's 128-sample line (``u_ifft/u_dl1``) goes,
+and at 512 a 256-sample line in a fakeregfile_128x64 joins it.
+
+The unit estimates of the plan against the synthesized counts of the frozen RTL
+(run 11), registers kept as the equivalence check needs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Estimate
+     - Cells
+     - Registers
+   * - ``chan_fft``
+     - 19,000
+     - 23,053
+     - 5,079
+   * - ``chan_weight`` (with ramp and rotator), ``chan_spectrum``
+     - 10,000
+     - 10,600
+     - 2,200
+   * - ``chan_ifft``
+     - 12,000
+     - 17,474
+     - 4,147
+   * - ``chan_timing``, ``chan_reorder``, ``chan_packer``
+     - 4,000
+     - 6,656
+     - 2,508
+   * - ``chan_input``, ``chan_regs``, ``chan_clocks``, top level
+     - 5,000
+     - 3,177
+     - 941
+   * - Total
+     - 50,000
+     - 60,960
+     - 14,875
 
 Clocks and modes
 ----------------

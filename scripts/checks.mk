@@ -55,7 +55,7 @@ clock-pairs: $(CLOCK_DESIGN)
 # Worst setup and hold path of each mode at SS and FF, for the run records
 worst-paths: $(CLOCK_DESIGN)
 	mkdir -p $(CHECKS_DIR)/paths
-	status=0; \
+	@status=0; \
 	$(foreach corner,SS FF,$(foreach mode,func shift,$(call timing_session,$(corner),$<) \
 		TIMING_SDC=constraints/chan_$(mode).sdc $(LAYOUT) scripts/worst_paths.tcl \
 		> $(CHECKS_DIR)/paths/$(mode)_$(corner).txt 2>&1 || status=1; \
