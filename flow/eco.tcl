@@ -33,7 +33,7 @@ proc report_margins {file} {
     foreach {check scenes delay margin} [list setup $setup_scenes max $setup_margin hold $hold_scenes min $hold_margin] {
         foreach scene $scenes {
             set ends [find_timing_paths -path_delay $delay -corner $scene -group_path_count 1000000 \
-                -endpoint_path_count 1 -slack_max $margin]
+                -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
             set worst [find_timing_paths -path_delay $delay -corner $scene -group_path_count 1]
             set worst [tcl::mathfunc::min {*}[lmap end $worst {get_property $end slack}]]
             puts $out [format "%-6s %-12s %10.1f %8s %8d" $check $scene $worst $margin [llength $ends]]
