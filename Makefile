@@ -127,10 +127,31 @@ $(RESULTS)/6_final.gds: $(FLOW_DIR)/final.sha256
 # Hand-off views: GDS, LEF abstract, Liberty of each corner (each in a session
 # of its own), netlist, SPEF, the SDC of each mode, and the clocks' insertion
 # delay at the port registers
-handoff: $(HANDOFF_DIR)/chan_slow.lib $(HANDOFF_DIR)/chan_fast.lib $(HANDOFF_DIR)/clock_latency.txt
+handoff: $(HANDOFF_DIR)/chan_slow.lib $(HANDOFF_DIR)/chan_fast.lib $(HANDOFF_DIR)/clock_latency.txt \
+		$(HANDOFF_DIR)/scan_chains.txt
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/chan.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/chan.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/chan.spef
+
+# Scan chain lengths of the routed netlist
+$(HANDOFF_DIR)/scan_chains.txt: build/checks/netlist/6_final.v scripts/scan_chains.tcl
+	mkdir -p $(@D)
+	tclsh scripts/scan_chains.tcl $< $(HANDOFF_DIR)/scan_chains.svh > $@
+
+# Each view read back in a fresh session: the abstract against the routed
+# database, the netlist and SPEF, and the port arcs of the Liberty model
+# beside the flat layout's, at SS and FF
+.PHONY: handoff-readback
+handoff-readback: handoff scripts/handoff_readback.tcl
+	status=0; \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_DEF=$(RESULTS)/6_final.def READBACK_VIEW=abstract \
+		$(LAYOUT) scripts/handoff_readback.tcl > $(HANDOFF_DIR)/readback_abstract.log 2>&1 || status=1; \
+	$(foreach corner,slow fast,$(foreach view,flat model,READBACK_VIEW=$(view) READBACK_CORNER=$(corner) \
+		HANDOFF_DIR=$(HANDOFF_DIR) READBACK_LIBS="$(CORNER_LIBS_$(corner))" \
+		READBACK_SDC=$(HANDOFF_DIR)/model_sdc/chan_func.sdc $(LAYOUT) scripts/handoff_readback.tcl \
+		> $(HANDOFF_DIR)/readback_$(view)_$(corner).log 2>&1 || status=1;)) \
+	grep -h '^READBACK\|^FAIL' $(HANDOFF_DIR)/readback_*.log | tee $(HANDOFF_DIR)/readback.txt; \
+	exit $$status
 
 $(HANDOFF_DIR)/model_sdc/chan_func.sdc: $(RESULTS)/6_final.gds
 	mkdir -p $(@D)
