@@ -226,9 +226,10 @@ ci-function:
 
 ci-layout: place check-floorplan check-floorplan-cases early equiv
 
-# Release: every level from a clean checkout to GDS, the whole sign-off with its
-# figures recorded in runs/signoff.csv, the hand-off views, and the project's
-# own checks on the routed design. A failing step does not stop the others.
+# Release: every level from a clean checkout to GDS (the timing ECO included),
+# the whole sign-off with its figures recorded in runs/signoff.csv, the hand-off
+# views read back, and the project's own checks and worst paths on the routed
+# design. A failing step does not stop the others.
 .PHONY: signoff
 
 FINAL_CHECKS := CLOCK_DESIGN=$(RESULTS)/6_final.odb CLOCK_SPEF_SS=$(RESULTS)/6_final.spef \
@@ -238,6 +239,6 @@ FINAL_CHECKS := CLOCK_DESIGN=$(RESULTS)/6_final.odb CLOCK_SPEF_SS=$(RESULTS)/6_f
 signoff: final images
 	status=0; \
 	$(PINNED) signoff run signoff/chan.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-cases $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory handoff-readback || status=1; \
+	$(MAKE) --no-print-directory -k checks worst-paths checks-cases $(FINAL_CHECKS) || status=1; \
 	exit $$status
