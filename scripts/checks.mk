@@ -59,7 +59,7 @@ worst-paths: $(CLOCK_DESIGN)
 	$(foreach corner,SS FF,$(foreach mode,func shift,$(call timing_session,$(corner),$<) \
 		TIMING_SDC=constraints/chan_$(mode).sdc $(LAYOUT) scripts/worst_paths.tcl \
 		> $(CHECKS_DIR)/paths/$(mode)_$(corner).txt 2>&1 || status=1; \
-		grep '^WORST\|^FAIL' $(CHECKS_DIR)/paths/$(mode)_$(corner).txt;)) \
+		grep '^WORST\|^RISK\|^FAIL' $(CHECKS_DIR)/paths/$(mode)_$(corner).txt;)) \
 	exit $$status
 
 # SLVT share of the standard cells
