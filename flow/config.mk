@@ -60,6 +60,13 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt_finish.tcl
 export POST_DETAIL_ROUTE_TCL = flow/drt_finish.tcl
 export ROUTE_SETUP_FLOOR = -47
 
+# Timing ECO on the routed design
+# Sign-off's extraction read hold about 5 ps lower than the flow's at the
+# same ends (5.1 against 10.4 ps at the head of chain 11 in shift at FF), so
+# the ECO aims 5 ps past the flow's hold margin.
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN = 15
+
 # Finishing
 # The fakeregfiles have no layout, like the fakerams.
 export GDS_ALLOW_EMPTY = fake.*

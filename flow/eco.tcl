@@ -1,8 +1,8 @@
 # Timing ECO on the routed design of chan
 #
 # The routed and filled database is timed on extracted wires in both modes:
-# setup at SS and hold at SS and FF. Endpoints under the flow's margins
-# (SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN) are repaired on the routed wires by
+# setup at SS and hold at SS and FF. Endpoints under the ECO's margins
+# (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN) are repaired on the routed wires by
 # the repair hook, which routes the nets it touches again, and the fillers go
 # back in. A run that finds nothing under the margins writes the database as
 # it came. Both reports go to 5_4_eco_before.rpt and 5_4_eco_after.rpt.
@@ -11,8 +11,8 @@ load_design 5_3_fillcell.odb 5_route.sdc
 source [file join [file dirname [info script]] modes.tcl]
 set_propagated_clock [all_clocks]
 
-set setup_margin $::env(SETUP_SLACK_MARGIN)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_scenes {slow shift_slow}
 set hold_scenes {slow fast shift_slow shift_fast}
 
