@@ -2,30 +2,127 @@ Integrating Staysail-CHAN
 =========================
 
 The gateway SoC holds four copies of the block, one per 500 MHz IF input. Each
-copy is a hard macro with its own LEF abstract, Liberty views, netlist and SDC
-per mode. This note lists what the top level must provide and what it can rely
-on.
+copy is a hard macro of 230.31 × 154.98 µm with its own LEF abstract, Liberty
+views at SS and FF, netlist, SPEF and SDC per mode. This note lists what the
+top level must provide and what it can rely on. Figures come from the release
+run (runs/r11_release.rst) unless another run is named.
+
+Views
+-----
+
+``make handoff`` writes every view from the routed database, and
+``make handoff-readback`` reads each one back in a fresh session. Nothing under
+``build/`` is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/flow/handoff/``
+   * - GDS
+     - ``chan.gds``
+   * - LEF abstract
+     - ``chan.lef``
+   * - Liberty model, SS and FF
+     - ``chan_slow.lib``, ``chan_fast.lib``
+   * - Netlist and parasitics
+     - ``chan.v``, ``chan.spef``
+   * - SDC of each mode, as the layout resolves it
+     - ``chan_func.sdc``, ``chan_shift.sdc``
+   * - Insertion delay of each clock at the port registers, SS and FF
+     - ``clock_latency.txt``
+   * - Scan chain lengths
+     - ``scan_chains.txt``
+   * - Read-back figures
+     - ``readback.txt``
+
+The Liberty models were written without a driving cell on the ports and carry
+no on-chip variation: the top applies its own 5% derate to them. Their port
+arcs agree with the flat layout's to within 0.5 ps on the outputs. On the
+inputs the model takes the capturing register's clock about 18 ps earlier for
+setup and 18 ps later for hold at SS (10 ps at FF) than the flat timing, which
+lies on the safe side; the release record gives the figures.
+
+Outline, pins and layers
+------------------------
+
+The block uses M1 to M7 and blocks them all in its abstract. M8 and M9 are left
+to the top. The top keeps its standard cells 2 µm away from the outline, as the
+block does around its SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west, middle of the edge
+     - M4
+     - ``west_i``, ``west_q``, ``west_valid``, ``west_block`` (34)
+   * - east, middle of the edge
+     - M4
+     - ``east_*`` (70)
+   * - south
+     - M5
+     - register port (77), ``clk_core`` and ``div_sync`` side by side at the
+       centre, ``clk_cfg``, resets, test pins and scan chains (117 in all)
+
+Supply pins are the M7 straps of VDD and VSS.
 
 Clocks
 ------
 
-``clk_core`` comes from the PLL spine and enters at the centre of the south edge,
-next to ``div_sync``. The block divides it by two and by four itself, so the top
-must not drive the divided clocks. The west front end and the east equalizers
-each divide the same PLL clock on their own, and ``div_sync`` tells the block
-where their common rising edge is: a one-cycle pulse on clk_core in the cycle
-before an edge where both divided clocks rise. The block takes the phase only
-while its datapath is in reset, so the top pulses ``div_sync`` at least once
-while ``rst_n`` is low, no earlier than seven clk_core cycles after it falls. A
-pulse that disagrees in traffic is ignored and flagged in ``STATUS``.
+``clk_core`` comes from the PLL spine and enters at the centre of the south
+edge, next to ``div_sync``. The block divides it by two and by four itself, so
+the top must not drive the divided clocks. The west front end and the east
+equalizers each divide the same PLL clock on their own, and ``div_sync`` tells
+the block where their common rising edge is: a one-cycle pulse on clk_core in
+the cycle before an edge where both divided clocks rise. The block takes the
+phase only while its datapath is in reset, so the top pulses ``div_sync`` at
+least once while ``rst_n`` is low, no earlier than seven clk_core cycles after
+it falls. A pulse that disagrees in traffic is ignored and flagged in
+``STATUS``.
 
 ``clk_cfg`` is asynchronous to the other clocks. ``scan_clk`` is used only in
 test mode.
 
-The insertion delay of each clock at the port registers is written with the
-hand-off views (``build/chan/clock_latency.txt``), so that the top can balance
-its own trees against the block's ports. Port budgets count from the mean clock
-arrival at the block's port registers.
+Port budgets count from the mean clock arrival at the block's port registers,
+so the top balances its own trees against these arrivals, measured from the
+clock pin with the divider's delay included for the divided clocks:
+
+.. list-table:: Clock arrival at the port registers (ps, derates off)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Registers
+     - Mean at SS
+     - Mean at FF
+   * - west
+     - clk_div2
+     - 34
+     - 274.0
+     - 161.2
+   * - east
+     - clk_div4
+     - 70
+     - 298.3
+     - 177.8
+   * - register port in
+     - clk_cfg
+     - 44
+     - 79.5
+     - 49.5
+   * - register port out
+     - clk_cfg
+     - 33
+     - 78.9
+     - 48.8
+   * - ``div_sync``
+     - clk_core
+     - 1
+     - 267.8
+     - 161.0
 
 Resets
 ------
@@ -38,19 +135,46 @@ domains together. The reset latencies are in the interface specification.
 Power
 -----
 
-The block's supply pins are its M7 straps (VDD and VSS). M8 and M9 belong to the
-SoC. The requirement of 3% static drop per rail holds at the cells, and the drops
-of the two levels add, so the block takes 1% (7 mV) from its feed points to every
-cell and leaves 2% to the SoC's M8 and M9 grid and bumps. The block's figure
-assumes that the SoC crosses the M7 straps with an M8 strap of each rail at least
-every 30 µm, with a via stack at every crossing. The block draws about 60 mW at
-1.0625 GHz with all slots in use (an estimate: the SRAMs are counted at 1.5 mW
-each).
+The block's grid has M1 and M2 rails, M5 straps at 2.7 µm (1.08 µm over the
+SRAMs), M6 straps at 2.7 µm and M7 straps of 0.544 µm every 5 µm, which are its
+supply pins. The requirement of 3% static drop per rail holds at the cells, and
+the drops of the two levels add, so the block takes 1% (7 mV) from its feed
+points to every cell and leaves 2% to the SoC's M8 and M9 grid and bumps. The
+block's figure assumes that the SoC crosses the M7 straps with an M8 strap of
+each rail at least every 30 µm, with a via stack at every crossing. Sign-off
+measured 6.51 mV on VDD and 6.58 mV on VSS with feed points at those
+crossings, and 141.9 mW at the sustained workload with all slots in use, of
+which the SRAMs' Liberty views give most. The SRAMs' power comes from their
+typical-only Liberty views (3 to 5.9 mW each), not from the 1.5 mW per SRAM of
+the early estimate, so the power and the drop are estimates.
 
 Test
 ----
 
 Full scan with 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) on
-``scan_clk``. In shift, ``test_mode`` and ``scan_en`` are both 1. The chains
-invert (the kit's scan flop has only an inverting output), and each chain
-length is written with the hand-off views.
+``scan_clk``, 929 or 930 scan flops each, with lockup latches (DLLx1) where a
+chain leaves a clock branch and behind each divider flop. In shift,
+``test_mode`` and ``scan_en`` are both 1 and every domain runs on ``scan_clk``;
+a tester shifts at up to 100 MHz and holds the functional inputs steady. Some
+chains invert (the kit's scan flop has only an inverting output), which
+``scan_chains.txt`` states chain by chain. With ``test_mode`` high and
+``scan_en`` low (capture) every domain runs on ``scan_clk``, as the interface
+specification describes.
+
+Carrier programming
+-------------------
+
+The software that programs the carriers keeps the allocation rule of the
+specification's window adjustment: a carrier whose loop is enabled, or was in
+its last two blocks, starts at slot 16 or above with the 16 slots below it
+idle. Then every received symbol reaches the east port exactly once across the
+wraps of the timing delay, for symbol rates within ±1,000 ppm of
+N_c × 531.25 MHz / 2,048. A carrier without its guard group still works, and
+each symbol that it loses is counted in ``LOST`` and flagged in ``STATUS``.
+
+Estimates
+---------
+
+The SRAMs' Liberty views are typical only. Every figure that rests on them is
+an estimate: the SRAM paths' slack at SS and FF (sign-off derates them by
+10%), the power and the IR drop.

@@ -592,25 +592,24 @@ Floorplan
 The outline is a rectangle of aspect 3:2, long side east to west, sized so that
 standard cells, taps and macros fill 54% of the core. The cell area is the first
 synthesis with every flop counted as the scan flop that replaces it (SDFHx1 is
-0.073 µm² larger than DFFHQNx1), plus an estimate of the taps. At 256 points that
-was 9,368 µm² of cells, 1,068 µm² for scan and about 250 µm² of taps, with
-7,537 µm² of macros: a core of 225.2 × 150.1 µm (run 02). At 128 points one
-fakeregfile_64x64 goes, and the core is 222.4 × 148.2 µm inside a die of
-226.7 × 152.6 µm. flow/outline.tcl computes the outline from the netlist, so
-it follows the RTL.
+0.073 µm² larger than DFFHQNx1), plus an estimate of the taps. For the frozen RTL
+that was 9,485 µm² of cells, 1,082 µm² for scan (14,875 flops) and 248 µm² of
+taps, with 7,537 µm² of the 18 macros: a core of 226.0 × 150.7 µm at 53.9%,
+inside a die of 230.31 × 154.98 µm (35,693 µm², under the goal of 36,000 µm²).
+flow/outline.tcl computes the outline from the netlist, so it follows the RTL.
 
 The macros stand along the north and south edges in the order of the data flow,
 in facing pairs (one R0 and its neighbour MY, so that both pin edges open into a
 shared channel of about 12 µm), on the placement grid, with a 2 µm halo and soft
 blockages over the channels and their mouths::
 
-   north  OVL0 OVL1 | FFT1a FFT1b FFT2 | SPEC0 SPEC1      | REO0 REO1
-         +------------------------------------------------------------+
-   west  | input,   | FFT stages       | weighting,       | IFFT,      | east
-   pins  | FFT      | 3 to 10          | CORDIC, regs,    | packer,    | pins
-         | stages   |                  | clocks           | timing     |
-         +------------------------------------------------------------+
-   south  OVL2 OVL3 | FFT3 FFT4        | clk_core  WTAB   | IFD  REO2 REO3
+   north  OVL0 OVL1 | FFT1a FFT1b FFT2 | SPEC0 SPEC1      | IFD1 | REO0 REO1
+         +-------------------------------------------------------------------+
+   west  | input,   | FFT stages       | weighting,       | IFFT,       | east
+   pins  | FFT      | 3 to 10          | CORDIC, regs,    | packer,     | pins
+         | stages   |                  | clocks           | timing      |
+         +-------------------------------------------------------------------+
+   south  OVL2 OVL3 | FFT3 FFT4        | clk_core  WTAB   | IFD2 | REO2 REO3
 
 The spectrum banks are 84 µm tall, so the slice under them has no south macro
 but the weight table at its east end, and it takes the weighting unit and the

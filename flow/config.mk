@@ -61,11 +61,12 @@ export POST_DETAIL_ROUTE_TCL = flow/drt_finish.tcl
 export ROUTE_SETUP_FLOOR = -47
 
 # Timing ECO on the routed design
-# Sign-off's extraction read hold about 5 ps lower than the flow's at the
-# same ends (5.1 against 10.4 ps at the head of chain 11 in shift at FF), so
-# the ECO aims 5 ps past the flow's hold margin.
+# The flow's margins. Sign-off's extraction reads hold about 5 ps lower than
+# the flow's at the same ends, and still met it with 5 ps at these margins
+# (run 10). A hold margin of 15 ps put 1,909 ends under it and took 965
+# buffers, so it was not kept.
 export ECO_SETUP_MARGIN = 20
-export ECO_HOLD_MARGIN = 15
+export ECO_HOLD_MARGIN = 10
 
 # Finishing
 # The fakeregfiles have no layout, like the fakerams.
