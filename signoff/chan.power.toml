@@ -222,6 +222,11 @@ VDD = [
   ["M7", 221.660, 75.000],
   ["M7", 221.660, 105.000],
   ["M7", 221.660, 135.000],
+  ["M7", 226.660, 15.000],
+  ["M7", 226.660, 45.000],
+  ["M7", 226.660, 75.000],
+  ["M7", 226.660, 105.000],
+  ["M7", 226.660, 135.000],
 ]
 VSS = [
   ["M7", 4.160, 0.000],
