@@ -67,8 +67,11 @@ wrap, and the record because the figures moved::
 
 Setup was +47.4 ps at SS and hold +5.1 ps at FF, at the head of chain 11 in
 shift, where the flow's extraction read 10.4 ps after the ECO. Sign-off's
-extraction reads hold about 5 ps lower than the flow's at the same ends, so
-the ECO now aims at 15 ps of hold (``ECO_HOLD_MARGIN``) and 20 ps of setup.
+extraction reads hold about 5 ps lower than the flow's at the same ends. An ECO
+aimed at 15 ps of hold on the same routed database put 1,909 ends under that
+margin and added 965 buffers, and sign-off's hold rose only to +7.8 ps, at an
+SRAM's write mask in func at FF. The ECO therefore keeps the flow's margins,
+20 ps of setup and 10 ps of hold (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``).
 The IR drop was 6.51 mV on VDD, at the SRAM clock buffer by the north edge at
 x = 63.5 µm, and 6.58 mV on VSS at ``u_ifft/u_dl1``, the new SRAM, against
 7 mV. Power at the workload was 141.9 mW.
