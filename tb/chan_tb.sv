@@ -966,7 +966,7 @@ module chan_tb;
 
     // descriptors the block treats as disabled: past slot 1,023, larger than the IFFT
     write_desc(6, desc_word(1, 1, 3, 10, 960));
-    write_desc(7, desc_word(1, 1, 4, 20, 0));
+    write_desc(7, desc_word(1, 1, log2i(IFFT_MAX_POINTS) - 3, 20, 0));
     wait_carrier_blocks(0, 18);
     write_desc(6, 0);
     write_desc(7, 0);
