@@ -17,6 +17,7 @@ package chan_model_pkg;
   localparam int ADDR_STATUS = 'h230;
   localparam int ADDR_MISMATCH = 'h231;
   localparam int ADDR_PASS_COUNT = 'h232;
+  localparam int ADDR_LOST = 'h233;
 
   localparam bit [31:0] DESC_MASK = 32'h3F03_FF73;
   localparam bit [31:0] LOOP_GAIN_MASK = 32'h0000_1F1F;
@@ -36,6 +37,7 @@ package chan_model_pkg;
   // one east beat as the port shows it, with what the checker needs to place it
   typedef struct packed {
     int block;
+    int index;
     int tag;
     int i0;
     int q0;
@@ -68,6 +70,15 @@ package chan_model_pkg;
     int addr;
     bit [63:0] data;
   } scheduled_write_t;
+
+  // how one pass served one carrier: slope, and +1 extra beat, -1 beat left out, 0 as normal
+  typedef struct packed {
+    int block;
+    int carrier;
+    int slope;
+    int adjust;
+    bit lost;
+  } carrier_pass_t;
 
   // arithmetic helpers
 
@@ -389,7 +400,14 @@ package chan_model_pkg;
     bit wrap_seen [CARRIERS];
     int wrap_direction [CARRIERS];
     int blocks_since_wrap [CARRIERS];
+    int window [CARRIERS];
+    int window_stored [CARRIERS][2];
+    int window_last [CARRIERS];
+    int wraps_up [CARRIERS];
+    int wraps_down [CARRIERS];
     int mismatch;
+    int lost;
+    bit symbol_lost;
 
     // position: the open block and the next of its carriers to emit
     int blocks_begun;
@@ -404,7 +422,10 @@ package chan_model_pkg;
     beat_t expected[$];
     loop_view_t history [CARRIERS][$];
     int mismatch_after[$];
+    int lost_after[$];
+    bit symbol_lost_after[$];
     int slots_used_after[$];
+    carrier_pass_t passes[$];
 
     // per-block scratch
     cplx_t carrier_input [IFFT_MAX_POINTS];
@@ -438,6 +459,12 @@ package chan_model_pkg;
         wrap_seen[c] = 0;
         wrap_direction[c] = 0;
         blocks_since_wrap[c] = 0;
+        window[c] = 0;
+        window_stored[c][0] = 0;
+        window_stored[c][1] = 0;
+        window_last[c] = 0;
+        wraps_up[c] = 0;
+        wraps_down[c] = 0;
         history[c].delete();
         history[c].push_back(loop_view(c));
       end
@@ -445,6 +472,8 @@ package chan_model_pkg;
       lock_level = 0;
       lock_blocks = 0;
       mismatch = 0;
+      lost = 0;
+      symbol_lost = 0;
       blocks_begun = 0;
       blocks_done = 0;
       block_open = 0;
@@ -455,7 +484,12 @@ package chan_model_pkg;
       expected.delete();
       mismatch_after.delete();
       mismatch_after.push_back(0);
+      lost_after.delete();
+      lost_after.push_back(0);
+      symbol_lost_after.delete();
+      symbol_lost_after.push_back(0);
       slots_used_after.delete();
+      passes.delete();
     endfunction
 
     // shallow copy: arrays and queues are values, the sample store stays shared
@@ -582,10 +616,20 @@ package chan_model_pkg;
       return 0;
     endfunction
 
-    // a datapath reset between passes, for MISMATCH cleared by a write
+    // MISMATCH, LOST or SYMBOL_LOST cleared by a write between passes
     function void clear_mismatch();
       mismatch = 0;
       mismatch_after[mismatch_after.size() - 1] = 0;
+    endfunction
+
+    function void clear_lost();
+      lost = 0;
+      lost_after[lost_after.size() - 1] = 0;
+    endfunction
+
+    function void clear_symbol_lost();
+      symbol_lost = 0;
+      symbol_lost_after[symbol_lost_after.size() - 1] = 0;
     endfunction
 
     // slot owners for the pass; returns 0 when two carriers' ranges overlap
@@ -657,6 +701,16 @@ package chan_model_pkg;
       tau[c] = int'(wrap_bits(total, 24));
       slope[c][block % 2] = int'(wrap_bits((-2 * longint'(tau[c])) >>> log2i(setting[c].points), 24));
 
+      // window count, stored with the slope
+      if (total >= (64'sd1 <<< 23)) begin
+        window[c] = (window[c] + 1) & 3;
+        wraps_up[c]++;
+      end else if (total < -(64'sd1 <<< 23)) begin
+        window[c] = (window[c] + 3) & 3;
+        wraps_down[c]++;
+      end
+      window_stored[c][block % 2] = window[c];
+
       // slips: a wrap back within eight loop updates cancels the previous one
       if (total >= (64'sd1 <<< 23) || total < -(64'sd1 <<< 23)) begin
         direction = (total >= 0) ? 1 : -1;
@@ -697,6 +751,8 @@ package chan_model_pkg;
 
     function void finish_block();
       mismatch_after.push_back(mismatch);
+      lost_after.push_back(lost);
+      symbol_lost_after.push_back(symbol_lost);
       slots_used_after.push_back(slots_used);
       block_open = 0;
       blocks_done++;
@@ -707,7 +763,11 @@ package chan_model_pkg;
       int block;
       int c;
       int points;
+      int first_beat;
       int beats;
+      int difference;
+      bit room;
+      carrier_pass_t served;
       beat_t beat;
       cplx_t mid;
       cplx_t on_time;
@@ -716,12 +776,32 @@ package chan_model_pkg;
       c = order[next_carrier];
       apply_weight_writes(block, c);
       points = setting[c].points;
+
+      // window adjustment at the carrier's first slot
+      difference = (window_stored[c][block % 2] - window_last[c]) & 3;
+      window_last[c] = window_stored[c][block % 2];
+      room = setting[c].start >= 16 && slot_owner[setting[c].start - 1] < 0;
+      served = '{block: block, carrier: c, slope: slope[c][block % 2], adjust: 0, lost: 0};
+      first_beat = 0;
+      if (difference == 1 && room) begin
+        first_beat = -1;
+        served.adjust = 1;
+      end else if (difference == 1) begin
+        served.lost = 1;
+        symbol_lost = 1;
+        if (lost < 65535) lost++;
+      end else if (difference == 3) begin
+        first_beat = 1;
+        served.adjust = -1;
+      end
+      passes.push_back(served);
+
       for (int s = setting[c].start; s < setting[c].start + points; s++) weight_slot(block, s);
       for (int m = 0; m < points; m++) datapath.subband[m] = carrier_input[m];
       datapath.inverse_fft(points);
       beats = points / 4;
       error_sum = 0;
-      for (int n = 0; n < beats; n++) begin
+      for (int n = first_beat; n < beats; n++) begin
         mid = datapath.subband_sample(points, points / 2 + 2 * n);
         on_time = datapath.subband_sample(points, points / 2 + 2 * n + 1);
         error_sum += longint'(mid.i) * (longint'(on_time.i) - longint'(previous_i[c])) +
@@ -729,14 +809,15 @@ package chan_model_pkg;
         previous_i[c] = on_time.i;
         previous_q[c] = on_time.q;
         beat.block = block;
+        beat.index = n;
         beat.tag = c;
         beat.i0 = mid.i;
         beat.q0 = mid.q;
         beat.i1 = on_time.i;
         beat.q1 = on_time.q;
-        beat.first = (n == 0);
+        beat.first = (n == first_beat);
         beat.last = (n == beats - 1);
-        beat.follow = (n != 0);
+        beat.follow = (n != first_beat);
         expected.push_back(beat);
       end
       loop_update(block, c, error_sum);
@@ -767,6 +848,7 @@ package chan_model_pkg;
       if (block_open != other.block_open || next_carrier != other.next_carrier) return 0;
       if (schedule.size() != 0 || other.schedule.size() != 0) return 0;
       if (expected.size() != other.expected.size() || mismatch != other.mismatch) return 0;
+      if (lost != other.lost || symbol_lost != other.symbol_lost) return 0;
       if (loop_gain != other.loop_gain || lock_level != other.lock_level) return 0;
       if (lock_blocks != other.lock_blocks || order != other.order) return 0;
       foreach (expected[k]) if (expected[k] != other.expected[k]) return 0;
@@ -780,6 +862,9 @@ package chan_model_pkg;
         if (wrap_seen[c] != other.wrap_seen[c] || wrap_direction[c] != other.wrap_direction[c])
           return 0;
         if (blocks_since_wrap[c] != other.blocks_since_wrap[c]) return 0;
+        if (window[c] != other.window[c] || window_last[c] != other.window_last[c]) return 0;
+        if (window_stored[c][0] != other.window_stored[c][0]) return 0;
+        if (window_stored[c][1] != other.window_stored[c][1]) return 0;
         if (history[c].size() != other.history[c].size()) return 0;
       end
       return 1;
@@ -974,6 +1059,34 @@ package chan_model_pkg;
 
     function void clear_mismatch();
       foreach (live[k]) live[k].clear_mismatch();
+    endfunction
+
+    // LOST and SYMBOL_LOST, exact between passes like MISMATCH
+    function bit match_lost(bit [31:0] value);
+      chan_model kept[$];
+      foreach (live[k])
+        if (int'(value) == live[k].lost_after[live[k].lost_after.size() - 1]) kept.push_back(live[k]);
+      if (kept.size() == 0) return 0;
+      live = kept;
+      return 1;
+    endfunction
+
+    function bit match_symbol_lost(bit value);
+      chan_model kept[$];
+      foreach (live[k])
+        if (value == live[k].symbol_lost_after[live[k].symbol_lost_after.size() - 1])
+          kept.push_back(live[k]);
+      if (kept.size() == 0) return 0;
+      live = kept;
+      return 1;
+    endfunction
+
+    function void clear_lost();
+      foreach (live[k]) live[k].clear_lost();
+    endfunction
+
+    function void clear_symbol_lost();
+      foreach (live[k]) live[k].clear_symbol_lost();
     endfunction
 
     function loop_view_t latest_view(int c);

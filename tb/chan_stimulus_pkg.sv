@@ -81,6 +81,8 @@ package chan_stimulus_pkg;
     real symbol_time[$];
     real symbol_i[$];
     real symbol_q[$];
+    bit sent_i[$];
+    bit sent_q[$];
 
     // delay in subband samples; symbol rate = 531.25 MHz * points / 2048
     function new(int size, int centre_bin, real level, real delay, longint seed);
@@ -116,6 +118,8 @@ package chan_stimulus_pkg;
         symbol_time.push_back(next_symbol_time);
         symbol_i.push_back(rng.next() % 2 == 0 ? 1.0 : -1.0);
         symbol_q.push_back(rng.next() % 2 == 0 ? 1.0 : -1.0);
+        sent_i.push_back(symbol_i[$] < 0.0);
+        sent_q.push_back(symbol_q[$] < 0.0);
         next_symbol_time += symbol_period * (1.0 + rate_offset);
       end
       while (symbol_time.size() > 0 && symbol_time[0] < real'(n) - horizon) begin
@@ -135,6 +139,95 @@ package chan_stimulus_pkg;
       angle = 2.0 * PI * real'((longint'(centre) * longint'(n)) % FFT_POINTS) / real'(FFT_POINTS);
       re = sum_i * $cos(angle) - sum_q * $sin(angle);
       im = sum_i * $sin(angle) + sum_q * $cos(angle);
+    endfunction
+  endclass
+
+  // decided symbols of one carrier against the symbols its wave sent
+  class chan_symbol_stream;
+    chan_carrier_wave wave;
+    bit decided_i[$];
+    bit decided_q[$];
+    int block[$];
+    int start;
+    int checked;
+    int deleted;
+    int inserted;
+    int errors;
+    int deleted_block[$];
+    int inserted_block[$];
+    int error_block[$];
+
+    function new(chan_carrier_wave source_wave);
+      wave = source_wave;
+    endfunction
+
+    // the on-time sample of one beat, quadrant by its signs
+    function void decide(int on_i, int on_q, int block_number);
+      decided_i.push_back(on_i < 0);
+      decided_q.push_back(on_q < 0);
+      block.push_back(block_number);
+    endfunction
+
+    function bit same(int k, int p);
+      return p >= 0 && p < wave.sent_i.size() && k < decided_i.size() &&
+             decided_i[k] == wave.sent_i[p] && decided_q[k] == wave.sent_q[p];
+    endfunction
+
+    function bit run_from(int k, int p, int length);
+      int compared;
+      compared = 0;
+      while (compared < length && k + compared < decided_i.size()) begin
+        if (!same(k + compared, p + compared)) return 0;
+        compared++;
+      end
+      return compared > 0;
+    endfunction
+
+    // Align the first decisions with the sent symbols, then walk both. A decision that does not
+    // follow on is classed by the next twelve: one sent symbol missing, one decided twice, or a
+    // wrong decision. Returns 0 when no alignment is found.
+    function bit compare();
+      int alignments;
+      int k;
+      int p;
+      checked = 0;
+      deleted = 0;
+      inserted = 0;
+      errors = 0;
+      deleted_block.delete();
+      inserted_block.delete();
+      error_block.delete();
+      if (decided_i.size() < 32) return 0;
+      alignments = 0;
+      for (int j = 0; j + 32 <= wave.sent_i.size(); j++)
+        if (run_from(0, j, 32)) begin
+          if (alignments == 0) start = j;
+          alignments++;
+        end
+      if (alignments != 1) return 0;
+      k = 0;
+      p = start;
+      while (k < decided_i.size() && p < wave.sent_i.size()) begin
+        if (same(k, p)) begin
+          checked++;
+          k++;
+          p++;
+        end else if (run_from(k, p + 1, 12)) begin
+          deleted++;
+          deleted_block.push_back(block[k]);
+          p++;
+        end else if (run_from(k + 1, p, 12)) begin
+          inserted++;
+          inserted_block.push_back(block[k]);
+          k++;
+        end else begin
+          errors++;
+          error_block.push_back(block[k]);
+          k++;
+          p++;
+        end
+      end
+      return 1;
     endfunction
   endclass
 
