@@ -403,6 +403,7 @@ package chan_model_pkg;
     int window [CARRIERS];
     int window_stored [CARRIERS][2];
     int window_last [CARRIERS];
+    int served_block [CARRIERS];
     int wraps_up [CARRIERS];
     int wraps_down [CARRIERS];
     int mismatch;
@@ -463,6 +464,7 @@ package chan_model_pkg;
         window_stored[c][0] = 0;
         window_stored[c][1] = 0;
         window_last[c] = 0;
+        served_block[c] = -1;
         wraps_up[c] = 0;
         wraps_down[c] = 0;
         history[c].delete();
@@ -693,7 +695,13 @@ package chan_model_pkg;
       int direction;
       error = wrap_bits(error_sum >>> 16, 24);
       block_error[c] = int'(error);
-      if (!setting[c].loop_enable) return;
+
+      // loop off: the held delay's slope and the held count are still stored
+      if (!setting[c].loop_enable) begin
+        slope[c][block % 2] = int'(wrap_bits((-2 * longint'(tau[c])) >>> log2i(setting[c].points), 24));
+        window_stored[c][block % 2] = window[c];
+        return;
+      end
       kp = int'(loop_gain[4:0]);
       ki = int'(loop_gain[12:8]);
       integ[c] = int'(wrap_bits(longint'(integ[c]) + (error >>> ki), 24));
@@ -777,9 +785,11 @@ package chan_model_pkg;
       apply_weight_writes(block, c);
       points = setting[c].points;
 
-      // window adjustment at the carrier's first slot
+      // window adjustment at the carrier's first slot, none where the pass before did not serve it
       difference = (window_stored[c][block % 2] - window_last[c]) & 3;
+      if (served_block[c] != block - 1) difference = 0;
       window_last[c] = window_stored[c][block % 2];
+      served_block[c] = block;
       room = setting[c].start >= 16 && slot_owner[setting[c].start - 1] < 0;
       served = '{block: block, carrier: c, slope: slope[c][block % 2], adjust: 0, lost: 0};
       first_beat = 0;
@@ -863,6 +873,7 @@ package chan_model_pkg;
           return 0;
         if (blocks_since_wrap[c] != other.blocks_since_wrap[c]) return 0;
         if (window[c] != other.window[c] || window_last[c] != other.window_last[c]) return 0;
+        if (served_block[c] != other.served_block[c]) return 0;
         if (window_stored[c][0] != other.window_stored[c][0]) return 0;
         if (window_stored[c][1] != other.window_stored[c][1]) return 0;
         if (history[c].size() != other.history[c].size()) return 0;
