@@ -44,7 +44,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -78,10 +78,10 @@
       "+test=slip",
       "+test=resets",
       "+test=west",
-      "+test=weights",
+      "+test=wraps",
       "+test=b2",
       "+test=direct",
-      "+test=case3",
+      "+test=testmode",
       "+test=registers"
     ]
   },

@@ -40,6 +40,8 @@ module chan_tb;
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
   logic [15:0] scan_out;
+  logic        scan_clk;
+  logic        test_mode;
 
   chan dut (
     .clk_core   (clk_core),
@@ -64,8 +66,8 @@ module chan_tb;
     .cfg_wdata  (cfg_wdata),
     .cfg_ack    (cfg_ack),
     .cfg_rdata  (cfg_rdata),
-    .scan_clk   (1'b0),
-    .test_mode  (1'b0),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (16'h0000),
     .scan_out   (scan_out)
@@ -77,6 +79,7 @@ module chan_tb;
   real cfg_period;
   real cfg_start;
   bit clocks_ready;
+  bit scan_clocks;
 
   // edges, and the divided-clock phase: core edges e with (e - div_phase) mod 4 = 0 are common
   longint core_edge;
@@ -122,6 +125,8 @@ module chan_tb;
   bit west_on;
   bit west_hold;
   bit west_junk;
+  bit west_alternate;
+  bit west_sent_last;
   int west_gap_percent;
   int west_gap_left;
   int misplace_request;
@@ -148,6 +153,7 @@ module chan_tb;
   int beats_checked;
   bit record_beats;
   beat_t recorded[$];
+  beat_t recorded_seen[$];
 
   // register port master
   typedef enum int {CFG_IDLE, CFG_WAIT_ACK, CFG_WAIT_RELEASE} cfg_state_t;
@@ -164,6 +170,7 @@ module chan_tb;
   bit cfg_aborted;
   bit is_quiet;
   longint last_ack_cfg_edge;
+  int scan_ack_latency;
 
   // failure
 
@@ -173,34 +180,47 @@ module chan_tb;
     $finish;
   endfunction
 
+  // in test mode every root steps on every scan_clk edge
   function automatic bit common_edge(longint edge_index);
+    if (scan_clocks) return 1;
     return ((edge_index - div_phase) % 4 + 4) % 4 == 0;
   endfunction
 
   function automatic bit div2_edge(longint edge_index);
+    if (scan_clocks) return 1;
     return ((edge_index - div_phase) % 2 + 2) % 2 == 0;
   endfunction
 
   // clocks
 
+  // In test mode this process drives scan_clk instead, with clk_core held low, and each scan_clk
+  // edge is also the clk_cfg edge of the register port master.
   initial begin : core_clock
     realtime edge_time;
     clk_core = 1'b0;
+    scan_clk = 1'b0;
     core_edge = 0;
     wait (clocks_ready);
     forever begin
       edge_time = CORE_START + real'(core_edge + 1) * core_period;
       #(edge_time - SAMPLE_LEAD - $realtime);
       core_sample(core_edge + 1);
+      if (scan_clocks) cfg_sample();
       ->core_pre;
+      if (scan_clocks) ->cfg_pre;
       #(edge_time - $realtime);
-      clk_core = 1'b1;
+      if (scan_clocks) begin
+        scan_clk = 1'b1;
+        cfg_edge++;
+      end else clk_core = 1'b1;
       core_edge++;
       #(edge_time + DRIVE_LAG - $realtime);
       core_drive(core_edge);
       ->core_post;
+      if (scan_clocks) ->cfg_post;
       #(edge_time + core_period / 2.0 - $realtime);
       clk_core = 1'b0;
+      scan_clk = 1'b0;
     end
   end
 
@@ -209,6 +229,7 @@ module chan_tb;
     clk_cfg = 1'b0;
     cfg_edge = 0;
     wait (clocks_ready);
+    if (scan_clocks) wait (0);
     forever begin
       edge_time = cfg_start + real'(cfg_edge + 1) * cfg_period;
       #(edge_time - SAMPLE_LEAD - $realtime);
@@ -250,8 +271,10 @@ module chan_tb;
     send = 0;
     if (west_on && !west_hold && !west_junk) begin
       if (west_gap_left > 0) west_gap_left--;
+      else if (west_alternate && west_sent_last) send = 0;
       else if (west_gap_percent == 0 || rng.range(0, 99) >= west_gap_percent) send = 1;
     end
+    west_sent_last = send;
     if (west_junk && !west_hold) begin
       west_valid = 1'b1;
       west_i = 16'(rng.next());
@@ -360,7 +383,12 @@ module chan_tb;
       if (wanted.block + 1 > blocks_seen) blocks_seen = wanted.block + 1;
       if (wanted.last) carrier_updates[wanted.tag]++;
       if (wanted.tag == 0 && wanted.first) carrier0_first_edge.push_back(edge_index);
-      if (record_beats) recorded.push_back(wanted);
+      if (record_beats) begin
+        recorded.push_back(wanted);
+        seen.block = wanted.block;
+        seen.index = wanted.index;
+        recorded_seen.push_back(seen);
+      end
       beats_checked++;
     end
   endfunction
@@ -416,7 +444,12 @@ module chan_tb;
     end
     rdata = cfg_rdata_seen;
     latency = int'(cfg_edge - raised);
-    relaxed = reset_activity_edge + 12 >= raised;
+    relaxed = reset_activity_edge + 12 >= raised || scan_clocks;
+    if (scan_clocks && cfg_edge - raised != scan_ack_latency) begin
+      scan_ack_latency = int'(cfg_edge - raised);
+      $display("test mode: 0x%03h acknowledged on the %0dth scan_clk edge after the request", addr,
+               scan_ack_latency);
+    end
     if (!relaxed) begin
       if (addr < ADDR_WEIGHT_END) begin
         if (latency < 5 || latency > 7)
@@ -440,7 +473,7 @@ module chan_tb;
       if (cfg_edge - lowered > ACK_TIMEOUT) fail("cfg_ack stays high after the request fell");
     end
     latency = int'(cfg_edge - lowered);
-    relaxed = reset_activity_edge + 12 >= raised;
+    relaxed = reset_activity_edge + 12 >= raised || scan_clocks;
     if (!relaxed && rst_cfg_n && (latency < 2 || latency > 3))
       fail($sformatf("cfg_ack fell on edge %0d after the request, not 2 or 3", latency));
     cfg_state = CFG_IDLE;
@@ -538,9 +571,17 @@ module chan_tb;
   endtask
 
   task automatic clear_status(input bit [31:0] value);
+    if (value[2] && !is_quiet) fail("SYMBOL_LOST is cleared only while quiet");
     reg_write(ADDR_STATUS, value);
     if (value[0]) status_align = 0;
     if (value[1]) status_phase = 0;
+    if (value[2]) outcomes.clear_symbol_lost();
+  endtask
+
+  task automatic clear_lost(input bit [31:0] value);
+    if (!is_quiet) fail("LOST is cleared only while quiet");
+    reg_write(ADDR_LOST, value);
+    outcomes.clear_lost();
   endtask
 
   task automatic clear_mismatch(input bit [31:0] value);
@@ -589,8 +630,17 @@ module chan_tb;
     else if (addr == ADDR_LOCK_LEVEL) wanted = lock_level_shadow;
     else if (addr == ADDR_LOCK_BLOCKS) wanted = lock_blocks_shadow;
     else if (addr == ADDR_STATUS) begin
+      if (!lost_consistent(value[2], 1))
+        fail($sformatf("STATUS reads %h, SYMBOL_LOST differs from the model (%0d)", value,
+                       outcomes.live[0].symbol_lost_after[outcomes.live[0].symbol_lost_after.size() - 1]));
       if (core_edge - status_event_edge < 200) return;
+      value[2] = 0;
       wanted = {30'd0, status_phase, status_align};
+    end else if (addr == ADDR_LOST) begin
+      if (!lost_consistent(value, 0))
+        fail($sformatf("LOST reads %0d; the model gives %0d", value,
+                       outcomes.live[0].lost_after[outcomes.live[0].lost_after.size() - 1]));
+      return;
     end else if (addr == ADDR_MISMATCH) begin
       if (!is_quiet) return;
       if (!outcomes.match_mismatch(value))
@@ -601,6 +651,22 @@ module chan_tb;
     if (value !== wanted) fail($sformatf("register 0x%03h reads %h, expected %h", addr, value, wanted));
   endtask
 
+  // SYMBOL_LOST or LOST: exact while quiet; in traffic only a model that has lost nothing by the
+  // last complete block fixes the value, since both are sticky or count up
+  function automatic bit lost_consistent(bit [31:0] value, bit flag);
+    bit settled;
+    if (is_quiet) return flag ? outcomes.match_symbol_lost(value[0]) : outcomes.match_lost(value);
+    outcomes.advance(store.complete_blocks());
+    settled = 1;
+    foreach (outcomes.live[k]) begin
+      if (flag && outcomes.live[k].symbol_lost_after[outcomes.live[k].symbol_lost_after.size() - 1])
+        settled = 0;
+      if (!flag && outcomes.live[k].lost_after[outcomes.live[k].lost_after.size() - 1] != 0)
+        settled = 0;
+    end
+    return !settled || value == 0;
+  endfunction
+
   task automatic check_all_registers();
     for (int c = 0; c < CARRIERS; c++)
       for (int field = 0; field < 4; field++) check_register(ADDR_DESC + 4 * c + field);
@@ -609,6 +675,7 @@ module chan_tb;
     check_register(ADDR_LOCK_BLOCKS);
     check_register(ADDR_STATUS);
     check_register(ADDR_MISMATCH);
+    check_register(ADDR_LOST);
     check_register(ADDR_PASS_COUNT);
   endtask
 
@@ -1088,6 +1155,8 @@ module chan_tb;
     loop_view_t later;
     int locked_slips [CARRIERS];
     int direction [CARRIERS];
+    int left_out;
+    int lost_symbols;
     plan_carrier(0, 128, 0, 100, 0.0, 0.7, 1.0, 2.6, 1);
     plan_carrier(1, 128, 128, 403, 12000.0, 1.4, 1.0, 2.6, 1);
     plan_carrier(2, 128, 256, 707, 12000.0, 0.6, 1.0, 2.6, 1);
@@ -1125,6 +1194,24 @@ module chan_tb;
     end
     if (locked_slips[1] == 0 || locked_slips[2] == 0 || direction[1] != -1 || direction[2] != 1)
       fail("each carrier must slip once, one each way, with lock set before and after");
+
+    // Carrier 1's wrap down leaves out a beat. Carrier 2's guard group belongs to carrier 1, so
+    // its wrap up has no room and the symbol is lost, which STATUS and LOST showed above.
+    left_out = 0;
+    lost_symbols = 0;
+    foreach (outcomes.live[0].passes[k]) begin
+      if (outcomes.live[0].passes[k].carrier == 1 && outcomes.live[0].passes[k].adjust == -1) left_out++;
+      if (outcomes.live[0].passes[k].carrier == 2 && outcomes.live[0].passes[k].lost) lost_symbols++;
+      if (outcomes.live[0].passes[k].adjust == 1) fail("an extra beat in the slip run, where no carrier has room");
+    end
+    $display("carrier 1: %0d blocks with a beat left out; carrier 2: %0d symbols lost, LOST %0d", left_out,
+             lost_symbols, outcomes.live[0].lost);
+    if (left_out == 0 || lost_symbols == 0 || outcomes.live[0].lost != lost_symbols)
+      fail("the slips must leave out a beat of carrier 1 and lose a symbol of carrier 2");
+    clear_status(32'h0000_0004);
+    check_register(ADDR_STATUS);
+    clear_lost(32'h0);
+    check_register(ADDR_LOST);
   endtask
 
   // each reset alone in traffic, accesses around them, and div_sync in and out of phase
@@ -1451,83 +1538,121 @@ module chan_tb;
     wait_carrier_blocks(0, 10);
     quiesce();
     check_all_registers();
-    for (int c = 0; c < 2; c++) direct_filter_check(c, 2);
+    for (int c = 0; c < 2; c++) direct_filter_check(c, 2, 0, 1.5, 5.0);
   endtask
 
-  // Direct linear filter: h(lag) from the slot weights, the rotator gain and the ramp at slope 0,
-  // taken over one period centred on the delay of N/4 subband samples, convolved with the
+  // Direct linear filter: h(lag) from the slot weights, the rotator gain and the block's phase
+  // ramp, taken over one period centred on the delay of N/4 subband samples, convolved with the
   // demodulated input and decimated. The tolerance is quantization: each passband slot adds
   // about 2.3 LSB^2 per component, mostly from the rotator's truncations, and these add up in
-  // the unscaled IFFT, so sigma = sqrt(2 * 2.3 * slots) for the complex error.
-  task automatic direct_filter_check(input int c, input int first_block);
+  // the unscaled IFFT, so sigma = sqrt(2 * 2.3 * slots) for the complex error. The extra beat's
+  // samples lie outside the kept half and are reported on their own.
+  task automatic direct_filter_check(input int c, input int first_block, input bit near_wraps,
+                                    input real rms_limit, input real worst_limit);
     int points;
     int decimation;
     int slots;
-    int beats;
     int n;
     int lag;
     int centre_lag;
+    int slope;
+    bit have_filter;
+    bit selected [int];
     real h_re [-1024:1023];
     real h_im [-1024:1023];
     real w_re [IFFT_MAX_POINTS];
     real w_im [IFFT_MAX_POINTS];
+    real turn_cos [FFT_POINTS];
+    real turn_sin [FFT_POINTS];
     real x_re[$];
     real x_im[$];
     real angle;
     real sum_re;
     real sum_im;
     real error;
-    real worst;
-    real total;
     real sigma;
-    int count;
-    int index;
+    real worst [2];
+    real total [2];
+    int count [2];
+    int kind;
     bit [15:0] entry;
     beat_t beat;
+    chan_model model;
     points = plan_points[c];
     decimation = FFT_POINTS / points;
     centre_lag = decimation * points / 4;
-    slots = 0;
-    for (int m = 0; m < points; m++) begin
-      int offset;
-      offset = (m < points / 2) ? m : m - points;
-      entry = table_shadow[(plan_start[c] + m) / 4][16 * ((plan_start[c] + m) % 4) +: 16];
-      angle = 2.0 * PI * real'(offset) * (-4194304.0) / 16777216.0;
-      w_re[m] = real'(entry[12:0]) / 4096.0 * ROTATOR_GAIN * $cos(angle);
-      w_im[m] = real'(entry[12:0]) / 4096.0 * ROTATOR_GAIN * $sin(angle);
-      if (entry[12:0] != 0) slots++;
+    model = outcomes.live[0];
+    for (int k = 0; k < FFT_POINTS; k++) begin
+      turn_cos[k] = $cos(2.0 * PI * real'(k) / real'(FFT_POINTS));
+      turn_sin[k] = $sin(2.0 * PI * real'(k) / real'(FFT_POINTS));
     end
-    for (lag = centre_lag - 512; lag < centre_lag + 512; lag++) begin
-      sum_re = 0.0;
-      sum_im = 0.0;
-      for (int m = 0; m < points; m++) begin
-        int offset;
-        offset = (m < points / 2) ? m : m - points;
-        angle = 2.0 * PI * real'(offset) * real'(lag) / 1024.0;
-        sum_re += w_re[m] * $cos(angle) - w_im[m] * $sin(angle);
-        sum_im += w_re[m] * $sin(angle) + w_im[m] * $cos(angle);
-      end
-      h_re[lag] = sum_re / 1024.0;
-      h_im[lag] = sum_im / 1024.0;
+
+    // blocks to compare: all from first_block, or those next to a window adjustment
+    foreach (model.passes[k]) begin
+      if (model.passes[k].carrier != c || model.passes[k].block < first_block) continue;
+      if (!near_wraps || model.passes[k].adjust != 0)
+        for (int b = model.passes[k].block - (near_wraps ? 1 : 0);
+             b <= model.passes[k].block + (near_wraps ? 1 : 0); b++)
+          selected[b] = 1;
     end
+
     for (int k = 0; k < store.count(); k++) begin
       angle = -2.0 * PI * real'((plan_centre[c] * k) % FFT_POINTS) / real'(FFT_POINTS);
       x_re.push_back(store.sample_i[k] * $cos(angle) - store.sample_q[k] * $sin(angle));
       x_im.push_back(store.sample_i[k] * $sin(angle) + store.sample_q[k] * $cos(angle));
     end
-    sigma = $sqrt(2.0 * 2.3 * real'(slots));
-    worst = 0.0;
-    total = 0.0;
-    count = 0;
-    index = 0;
-    beats = points / 4;
+    for (int k = 0; k < 2; k++) begin
+      worst[k] = 0.0;
+      total[k] = 0.0;
+      count[k] = 0;
+    end
+    have_filter = 0;
+    slope = 0;
+    slots = 0;
     foreach (recorded[k]) begin
       beat = recorded[k];
-      if (beat.tag != c) continue;
-      if (beat.first) index = 0;
+      if (beat.tag != c || !selected.exists(beat.block)) continue;
+
+      // the filter of this block's slope
+      foreach (model.passes[j])
+        if (model.passes[j].carrier == c && model.passes[j].block == beat.block) begin
+          if (!have_filter || model.passes[j].slope != slope) begin
+            slope = model.passes[j].slope;
+            have_filter = 0;
+          end
+        end
+      if (!have_filter) begin
+        slots = 0;
+        for (int m = 0; m < points; m++) begin
+          int offset;
+          offset = (m < points / 2) ? m : m - points;
+          entry = table_shadow[(plan_start[c] + m) / 4][16 * ((plan_start[c] + m) % 4) +: 16];
+          angle = 2.0 * PI * real'(offset) * (real'(slope) - 4194304.0) / 16777216.0;
+          w_re[m] = real'(entry[12:0]) / 4096.0 * ROTATOR_GAIN * $cos(angle);
+          w_im[m] = real'(entry[12:0]) / 4096.0 * ROTATOR_GAIN * $sin(angle);
+          if (entry[12:0] != 0) slots++;
+        end
+        for (lag = centre_lag - 512; lag < centre_lag + 512; lag++) begin
+          sum_re = 0.0;
+          sum_im = 0.0;
+          for (int m = 0; m < points; m++) begin
+            int offset;
+            int turn;
+            offset = (m < points / 2) ? m : m - points;
+            turn = (offset * lag) & (FFT_POINTS - 1);
+            sum_re += w_re[m] * turn_cos[turn] - w_im[m] * turn_sin[turn];
+            sum_im += w_re[m] * turn_sin[turn] + w_im[m] * turn_cos[turn];
+          end
+          h_re[lag] = sum_re / 1024.0;
+          h_im[lag] = sum_im / 1024.0;
+        end
+        have_filter = 1;
+      end
+
+      kind = beat.index < 0;
       for (int lane = 0; lane < 2; lane++) begin
         int t;
-        n = points / 2 + 2 * index + lane;
+        n = points / 2 + 2 * beat.index + lane;
         t = HOP * beat.block + n * decimation;
         sum_re = 0.0;
         sum_im = 0.0;
@@ -1537,27 +1662,31 @@ module chan_tb;
           sum_re += x_re[m] * h_re[lag] - x_im[m] * h_im[lag];
           sum_im += x_re[m] * h_im[lag] + x_im[m] * h_re[lag];
         end
-        if (beat.block >= first_block) begin
-          error = $sqrt(((lane ? beat.i1 : beat.i0) - sum_re) ** 2 +
-                        ((lane ? beat.q1 : beat.q0) - sum_im) ** 2);
-          total += error * error;
-          count++;
-          if (error > worst) worst = error;
-        end
+        error = $sqrt(((lane ? beat.i1 : beat.i0) - sum_re) ** 2 +
+                      ((lane ? beat.q1 : beat.q0) - sum_im) ** 2);
+        total[kind] += error * error;
+        count[kind]++;
+        if (error > worst[kind]) worst[kind] = error;
       end
-      index++;
-      if (index == beats) index = 0;
     end
-    if (count == 0) fail("no kept samples to compare with the direct filter");
+    if (count[0] == 0) fail("no kept samples to compare with the direct filter");
+    sigma = $sqrt(2.0 * 2.3 * real'(slots));
     $display("carrier %0d, %0d points: kept half against the direct filter, %0d samples: rms %0.1f, worst %0.1f LSB (sigma %0.1f)",
-             c, points, count, $sqrt(total / count), worst, sigma);
-    if ($sqrt(total / count) > 1.5 * sigma || worst > 5.0 * sigma)
+             c, points, count[0], $sqrt(total[0] / count[0]), worst[0], sigma);
+    if (count[1] > 0)
+      $display("carrier %0d: extra beats against the direct filter, %0d samples: rms %0.1f, worst %0.1f LSB",
+               c, count[1], $sqrt(total[1] / count[1]), worst[1]);
+    if ($sqrt(total[0] / count[0]) > rms_limit * sigma || worst[0] > worst_limit * sigma)
       fail($sformatf("carrier %0d's kept half departs from the direct linear filter", c));
+    if (count[1] > 0 && ($sqrt(total[1] / count[1]) > rms_limit * sigma || worst[1] > worst_limit * sigma))
+      fail($sformatf("carrier %0d's extra beats depart from the direct linear filter", c));
   endtask
 
   // carriers 1 to 7 keep their start slots while carrier 0 shrinks and is disabled
+  // The weights are those of the west run, which has the same slots, so they stay.
   task automatic run_case3();
     int centres [CARRIERS];
+    int updates;
     centres = '{62, 191, 318, 446, 573, 701, 830, 959};
     for (int c = 0; c < CARRIERS; c++)
       plan_carrier(c, 128, 128 * c, centres[c], 2600.0, 0.3 * c, 0.5, 1.0, 1);
@@ -1565,14 +1694,15 @@ module chan_tb;
     write_setting(ADDR_LOOP_GAIN, 32'h0000_0402);
     write_setting(ADDR_LOCK_LEVEL, 32'd15000);
     write_setting(ADDR_LOCK_BLOCKS, 32'd3);
-    for (int c = 0; c < CARRIERS; c++) load_weights(c);
+    for (int c = 0; c < CARRIERS; c++) if (!table_known[plan_start[c] / 4]) load_weights(c);
     enable_planned();
     resume();
-    wait_carrier_blocks(1, 4);
+    updates = carrier_updates[1];
+    wait_carrier_blocks(1, updates + 4);
     write_desc(0, desc_word(1, 1, 2, centres[0], 0));
-    wait_carrier_blocks(1, 8);
+    wait_carrier_blocks(1, updates + 8);
     write_desc(0, desc_word(0, 1, 2, centres[0], 0));
-    wait_carrier_blocks(1, 12);
+    wait_carrier_blocks(1, updates + 12);
     quiesce();
     check_all_registers();
     check_register(ADDR_MISMATCH);
@@ -1580,19 +1710,192 @@ module chan_tb;
       fail("the model counts mismatches for the live carriers");
   endtask
 
+  // Two 256-point carriers at opposite symbol-rate offsets, so that each wraps every 16 blocks
+  // or so, first alone, then with the tracked carriers and their guard groups filling all 1,024
+  // slots, then with carrier 0's guard group given to another carrier.
+  task automatic run_wraps();
+    localparam real OFFSET = 990.0e-6;
+    localparam int CHECK_FROM = 20;
+    chan_symbol_stream streams [2];
+    chan_model model;
+    int phase_end [3];
+    int extra [3];
+    int left_out [3];
+    int lost_in [3];
+    int phase;
+    int lost_seen;
+    bit [31:0] value;
+    plan_carrier(0, 256, 16, 150, 12000.0, 0.5, 1.0, 2.8, 1);
+    plan_carrier(1, 256, 288, 421, 12000.0, 0.5, 1.0, 2.8, 1);
+    plan_carrier(2, 256, 560, 700, 0.0, 0.0, 1.0, 1.0, 1);
+    plan_carrier(3, 64, 832, 850, 0.0, 0.0, 1.0, 1.0, 1);
+    plan_carrier(4, 64, 912, 920, 0.0, 0.0, 1.0, 1.0, 1);
+    plan_carrier(5, 32, 992, 985, 0.0, 0.0, 1.0, 1.0, 1);
+    plan_carrier(6, 16, 0, 1010, 0.0, 0.0, 1.0, 1.0, 0);
+    build_source();
+    write_setting(ADDR_LOOP_GAIN, 32'h0000_0200);
+    write_setting(ADDR_LOCK_LEVEL, 32'd60000);
+    write_setting(ADDR_LOCK_BLOCKS, 32'd4);
+    for (int c = 0; c < 7; c++) load_weights(c);
+    write_desc(0, plan_desc(0, 1));
+    write_desc(1, plan_desc(1, 1));
+    record_beats = 1;
+    resume();
+
+    // the offsets come in over 16 blocks, which the loop follows without slipping
+    for (int step = 1; step <= 16; step++) begin
+      wait_samples(HOP * (step + 1));
+      waves[0].set_rate_offset(-OFFSET * real'(step) / 16.0);
+      waves[1].set_rate_offset(OFFSET * real'(step) / 16.0);
+    end
+    wait_carrier_blocks(0, 50);
+    quiesce();
+    phase_end[0] = store.complete_blocks();
+
+    // allocation full: guard groups at 0, 272, 544, 816, 896 and 976
+    for (int c = 2; c < 6; c++) write_desc(c, plan_desc(c, 1));
+    resume();
+    wait_carrier_blocks(0, 84);
+    quiesce();
+    phase_end[1] = store.complete_blocks();
+
+    // carrier 6 takes slots 0 to 15, so carrier 0's wraps up lose a symbol each
+    write_desc(6, plan_desc(6, 1));
+    resume();
+    wait_carrier_blocks(0, 104);
+    check_register(ADDR_LOST);
+    check_register(ADDR_STATUS);
+    wait_carrier_blocks(0, 120);
+    quiesce();
+    phase_end[2] = store.complete_blocks();
+    check_all_registers();
+
+    // the model's record of each phase
+    model = outcomes.live[0];
+    for (int k = 0; k < 3; k++) begin
+      extra[k] = 0;
+      left_out[k] = 0;
+      lost_in[k] = 0;
+    end
+    foreach (model.passes[k]) begin
+      phase = model.passes[k].block < phase_end[0] ? 0 : model.passes[k].block < phase_end[1] ? 1 : 2;
+      if (model.passes[k].block < CHECK_FROM) continue;
+      if (model.passes[k].adjust == 1) extra[phase]++;
+      if (model.passes[k].adjust == -1) left_out[phase]++;
+      if (model.passes[k].lost) lost_in[phase]++;
+      if (model.passes[k].carrier > 1 && (model.passes[k].adjust != 0 || model.passes[k].lost))
+        fail($sformatf("carrier %0d without a signal wrapped in block %0d", model.passes[k].carrier,
+                       model.passes[k].block));
+    end
+    for (int k = 0; k < 3; k++)
+      $display("phase %0d (blocks to %0d): %0d wraps up with an extra beat, %0d wraps down, %0d wraps up losing a symbol",
+               k + 1, phase_end[k] - 1, extra[k], left_out[k], lost_in[k]);
+    $display("wraps up %0d, wraps down %0d in all, carrier 0 %0d up %0d down, carrier 1 %0d up %0d down",
+             model.wraps_up[0] + model.wraps_up[1], model.wraps_down[0] + model.wraps_down[1],
+             model.wraps_up[0], model.wraps_down[0], model.wraps_up[1], model.wraps_down[1]);
+    if (extra[0] < 2 || left_out[0] < 2 || extra[1] < 1 || left_out[1] < 1 || lost_in[2] < 1 ||
+        lost_in[0] + lost_in[1] != 0 || extra[2] != 0)
+      fail("the phases do not show the wraps they are meant to test");
+    if (!model.lock[0] || !model.lock[1]) fail("carriers 0 and 1 end without lock");
+
+    // every sent symbol exactly once and in order, from the port's on-time samples
+    lost_seen = 0;
+    for (int c = 0; c < 2; c++) begin
+      streams[c] = new(waves[c]);
+      foreach (recorded_seen[k])
+        if (recorded_seen[k].tag == c && recorded_seen[k].block >= CHECK_FROM)
+          streams[c].decide(recorded_seen[k].i1, recorded_seen[k].q1, recorded_seen[k].block);
+      if (!streams[c].compare())
+        fail($sformatf("carrier %0d: the decided symbols do not align with the sent ones", c));
+      $display("carrier %0d: %0d symbols checked from block %0d, %0d missing, %0d repeated, %0d wrong",
+               c, streams[c].checked, CHECK_FROM, streams[c].deleted, streams[c].inserted, streams[c].errors);
+      foreach (streams[c].deleted_block[k]) begin
+        $display("carrier %0d: a symbol is missing at the start of block %0d", c, streams[c].deleted_block[k]);
+        if (streams[c].deleted_block[k] < phase_end[1])
+          fail($sformatf("carrier %0d lost a symbol in block %0d, where its guard group is idle", c,
+                         streams[c].deleted_block[k]));
+      end
+      foreach (streams[c].inserted_block[k])
+        $display("carrier %0d: a symbol is repeated in block %0d", c, streams[c].inserted_block[k]);
+      foreach (streams[c].error_block[k])
+        $display("carrier %0d: a wrong decision in block %0d", c, streams[c].error_block[k]);
+      if (streams[c].inserted != 0 || streams[c].errors != 0)
+        fail($sformatf("carrier %0d's symbol stream is not continuous", c));
+      lost_seen += streams[c].deleted;
+    end
+    reg_read(ADDR_LOST, value);
+    $display("LOST reads %0d, %0d symbols missing from the decided streams", value, lost_seen);
+    if (int'(value) != lost_seen || lost_seen != lost_in[2])
+      fail("LOST does not count the symbols missing from the stream");
+
+    // The port against the direct filter around each wrap. At this level the IFFT saturates a few
+    // samples a block and the full-band filters' tails wrap into the kept half, so the bounds
+    // are wider than the direct run's; a wrong slope or beat index misses by thousands.
+    for (int c = 0; c < 2; c++) direct_filter_check(c, CHECK_FROM, 1, 3.0, 50.0);
+
+    clear_status(32'h0000_0004);
+    check_register(ADDR_STATUS);
+    clear_lost(32'h0000_0000);
+    check_register(ADDR_LOST);
+  endtask
+
+  // Test mode with scan_en low: every root on scan_clk. The west side takes a sample on every edge
+  // with west_valid high, and valid comes at most every other edge with random gaps, so a divided
+  // clock left at half rate would miss samples and set ALIGN_ERROR.
+  task automatic run_test_mode();
+    plan_carrier(0, 64, 0, 77, 6000.0, 0.9, 0.5, 1.0, 1);
+    plan_carrier(1, 32, 64, 300, 5000.0, 0.4, 0.5, 1.0, 1);
+    plan_carrier(2, 16, 512, 611, 4000.0, 0.8, 0.5, 1.0, 0);
+    build_source();
+    write_setting(ADDR_LOOP_GAIN, 32'h0000_1F02);
+    write_setting(ADDR_LOCK_LEVEL, 32'd9000);
+    write_setting(ADDR_LOCK_BLOCKS, 32'd2);
+    for (int c = 0; c < 3; c++) load_weights(c);
+    enable_planned();
+    west_alternate = 1;
+    west_gap_percent = 30;
+    resume();
+    wait_carrier_blocks(0, 3);
+    check_register(ADDR_STATUS);
+    wait_carrier_blocks(0, 6);
+    quiesce();
+    check_all_registers();
+    check_register(ADDR_STATUS);
+  endtask
+
   // every register read back, masks, read-only and unmapped addresses, reset values
   task automatic run_registers();
     bit [31:0] value;
     bit [31:0] pattern;
+    bit [63:0] word;
     int unmapped [12];
     plan_carrier(0, 64, 0, 77, 6000.0, 0.9, 0.5, 1.0, 1);
     plan_carrier(1, 16, 64, 600, 4000.0, 0.4, 0.5, 1.0, 1);
     build_source();
     for (int w = 0; w < WEIGHT_WORDS; w++) begin
       pattern = 32'h9E37_79B9 * (w + 1);
-      write_weight_word(w, {pattern ^ 32'h5A5A_A5A5, pattern});
+      word = {pattern ^ 32'h5A5A_A5A5, pattern};
+      for (int k = 0; k < 4; k++) word[16 * k + 13 +: 3] = 3'(w / 32 + 1);
+      write_weight_word(w, word);
     end
     for (int a = 0; a < ADDR_WEIGHT_END; a++) check_register(a);
+
+    // every slot's entry names the next carrier, so MISMATCH counts 1,024 a pass and stops
+    for (int c = 0; c < CARRIERS; c++) write_desc(c, desc_word(1, 0, 3, 64 + 128 * c, 128 * c));
+    resume();
+    wait_carrier_blocks(0, 62);
+    quiesce();
+    check_register(ADDR_MISMATCH);
+    resume();
+    wait_carrier_blocks(0, 66);
+    quiesce();
+    check_register(ADDR_MISMATCH);
+    if (outcomes.live[0].mismatch != 65535 || outcomes.live[0].blocks_done * SLOTS < 65536 + SLOTS)
+      fail("the mismatch count did not pass 65,535");
+    $display("MISMATCH reads 65,535 after %0d passes of 1,024 mismatched slots", outcomes.live[0].blocks_done);
+    clear_mismatch(32'h1);
+    check_register(ADDR_MISMATCH);
+    for (int c = 0; c < CARRIERS; c++) write_desc(c, 32'h0);
     write_setting(ADDR_LOOP_GAIN, 32'hFFFF_FFFF);
     write_setting(ADDR_LOCK_LEVEL, 32'hFFFF_FFFF);
     write_setting(ADDR_LOCK_BLOCKS, 32'hFFFF_FFFF);
@@ -1615,7 +1918,8 @@ module chan_tb;
       for (int field = 1; field < 4; field++) reg_write(ADDR_DESC + 4 * c + field, 32'hFFFF_FFFF);
     reg_write(ADDR_PASS_COUNT, 32'hFFFF_FFFF);
     clear_status(32'h0);
-    unmapped = '{'h223, 'h22A, 'h22F, 'h233, 'h23F, 'h240, 'h2AA, 'h300, 'h355, 'h3C0, 'h3FE, 'h3FF};
+    clear_lost(32'hFFFF_FFFF);
+    unmapped = '{'h223, 'h22A, 'h22F, 'h234, 'h23F, 'h240, 'h2AA, 'h300, 'h355, 'h3C0, 'h3FE, 'h3FF};
     foreach (unmapped[k]) begin
       reg_write(unmapped[k], 32'hFFFF_FFFF);
       reg_read(unmapped[k], value);
@@ -1640,6 +1944,9 @@ module chan_tb;
     clocks_ready = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.941176;
+    scan_clocks = test_name == "testmode";
+    test_mode = scan_clocks;
+    if (scan_clocks) core_period = 10.0;
     cfg_period = 5.0;
     cfg_start = 1.3;
     if (test_name == "resets" || test_name == "registers" || test_name == "descriptors") begin
@@ -1651,6 +1958,8 @@ module chan_tb;
     west_on = 0;
     west_hold = 0;
     west_junk = 0;
+    west_alternate = 0;
+    west_sent_last = 0;
     west_gap_percent = 0;
     west_gap_left = 0;
     misplace_request = 0;
@@ -1696,12 +2005,18 @@ module chan_tb;
       "lock": run_lock();
       "slip": run_slip();
       "resets": run_resets();
-      "west": run_west();
-      "weights": run_weights();
+      "west": begin
+        run_west();
+        run_case3();
+      end
       "b2": run_b2();
       "direct": run_direct();
-      "case3": run_case3();
-      "registers": run_registers();
+      "registers": begin
+        run_registers();
+        run_weights();
+      end
+      "wraps": run_wraps();
+      "testmode": run_test_mode();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (!is_quiet) quiesce();
