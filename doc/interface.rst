@@ -93,6 +93,9 @@ block works as in functional mode, with all four clocks equal. The west side
 then takes a sample on every edge with ``west_valid`` high, so a block of 512
 samples needs ``west_valid`` low on at least every other edge; the
 ``west_block`` check (``ALIGN_ERROR``) counts samples as in functional mode.
+The register port acknowledges on the ninth ``scan_clk`` edge after ``cfg_req``
+rises, the eleventh for a ``WEIGHT`` write, since its clk_core side then steps
+with clk_cfg.
 With ``scan_en`` high the flops shift (``shift`` mode).
 
 Divided clocks

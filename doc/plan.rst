@@ -359,7 +359,12 @@ Symbol rates and slot allocation
 
 Carrier c runs at N_c × 531.25 MHz / 1,024 subband samples per second, so its
 nominal symbol rate is N_c × 531.25 MHz / 2,048: 4.15 Mbaud at 16 points and
-66.4 Mbaud at 256. The loop tracks a symbol rate within ±1,000 ppm of nominal.
+66.4 Mbaud at 256. The loop tracks a symbol rate within ±1,000 ppm of nominal
+once it has locked, with on-time samples near 23,000 and ``LOOP_GAIN`` ki = 2,
+kp = 0 (the bench's ``wraps`` run, at ±990 ppm). Started cold at such an offset
+a 256-point carrier slips symbols for about 40 blocks before it locks, so the
+run brings the offset in over 16 blocks; at smaller signals the shift gains
+track less.
 At an offset r the delay drifts by r·N_c/2 samples a block, so a carrier wraps
 every 4/(r·N_c) blocks. A 256-point carrier wraps about every 16 blocks at
 1,000 ppm and every 780 blocks at 20 ppm, about 1,330 times a second, since
