@@ -232,12 +232,14 @@ module chan_weight #(
   // At a carrier's first slot the window count stored with its slope is compared
   // with the count the carrier took at its first slot of the pass before, if that
   // pass served it. An extra beat needs the guard group below the carrier idle, and
-  // with groups of 16 slots the lookup of the slot just before tells.
+  // with groups of 16 slots the lookup of the slot just before tells. The counts
+  // taken are an array: a part-select written at a variable offset came out of
+  // the mutation tool's reading as a select that simulators read as 0.
   logic        previous_valid;
   logic [7:0]  served;
   logic [7:0]  served_before;
   logic        continued;
-  logic [15:0] last_window;
+  logic [1:0]  last_window [8];
   logic [1:0]  stored_window;
   logic [1:0]  window_step;
   logic        room;
@@ -267,7 +269,7 @@ module chan_weight #(
 
   assign continued = served_before[carrier];
   assign stored_window = slope_window[{carrier, shadow_parity} * 2 +: 2];
-  assign window_step = stored_window - last_window[2*carrier +: 2];
+  assign window_step = stored_window - last_window[carrier];
   assign room = start != 6'd0 && !previous_valid;
   assign extra = first && continued && window_step == 2'd1 && room;
   assign fewer = first && continued && window_step == 2'd3;
@@ -275,9 +277,11 @@ module chan_weight #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_window <= '0;
+      for (int index = 0; index < 8; index++) begin
+        last_window[index] <= '0;
+      end
     end else if (lookup_valid && first) begin
-      last_window[2*carrier +: 2] <= stored_window;
+      last_window[carrier] <= stored_window;
     end
   end
 
