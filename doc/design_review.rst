@@ -145,8 +145,11 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
        (samples N_c/2−2 and N_c/2−1, kept in the idle guard group below the
        carrier) or leaves out its repeated first beat. Without room the symbol
        is lost, ``SYMBOL_LOST`` is set and ``LOST`` counts it.
-     - bench ``wraps`` (both directions against the model and the direct
-       filter, the allocation limit, and one group over it); ``slip``
+     - bench ``wraps``: two 256-point carriers at ±990 ppm, every symbol
+       decided and matched against the sent stream (6,532 and 6,521 symbols),
+       with the guard groups idle, at the full allocation of 1,024 slots, and
+       with a guard group taken (two symbols lost, ``LOST`` reads 2), against
+       the model and the direct filter; ``slip``
    * - C3
      - Resizing or disabling one carrier moved every carrier after it to other
        slots, so they read the wrong weights for many blocks.
@@ -190,7 +193,8 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - The slope and window count are stored after every block, from the held
        delay when the loop is off; the guard group is kept for two blocks after
        the loop is turned off.
-     - bench ``wraps`` (loop turned off after a wrap)
+     - the model follows the rule; no bench run turns the loop off right after
+       a wrap (open)
    * - W2
      - At 512 points a 512-point carrier moved from slot 512 to 16 gets its
        slope after its first slot of block b+2 (1,688 cycles needed, 1,552
@@ -204,18 +208,20 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
        it.
      - minor
      - The detector sees exactly the beats sent.
-     - bench ``wraps`` (the model's ``ERROR`` and τ read back)
+     - bench ``wraps`` and ``slip`` (the model's τ and loop state, checked
+       through the slopes of later blocks)
    * - W4
      - The reset list did not name the stored window counts, so a count kept
        over a reset would add a beat and later drop one without a wrap.
      - minor
      - Reset clears the stored slope and window count of both parities.
-     - bench ``resets``
+     - bench ``resets`` checks the block after each reset against a model
+       that starts from 0; no run has a wrap pending at a reset (open)
    * - W5
      - The reset list did not name the previous-wrap state of the slip counter.
      - minor
      - Reset leaves the carrier with no previous wrap.
-     - bench ``resets``
+     - specification; no run slips across a reset (open)
    * - W6
      - A write to ``LOST`` in the cycle of a loss had no stated outcome.
      - minor
@@ -225,7 +231,8 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - "Enabled carrier" in the room rule could mean the raw enable bit.
      - minor
      - A carrier that the pass treats as enabled.
-     - bench ``wraps``
+     - specification and model; no run places an oversized descriptor below a
+       tracked carrier (open)
    * - W8
      - The wrap interval at 20 ppm was misstated (12,000 blocks).
      - minor
@@ -242,9 +249,11 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - minor
      - The window step is taken as 0 in a pass that follows one that did not
        serve the carrier.
-     - bench ``wraps``
+     - the model follows the rule; no run enables a carrier again after a
+       gap with a wrap pending (open)
    * - W11
      - "The block after a wrap" could be read as block b+1.
      - minor
      - The first block that uses the wrapped slope, normally b+2.
-     - bench ``wraps``
+     - bench ``wraps`` (the model adjusts block b+2, and every beat is
+       compared)
