@@ -99,8 +99,11 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
    * - R12
      - IFFT_MAX_POINTS of 128 or 512 gives 17 or 19 macros.
      - minor
-     - The rule stands and the macro list follows it.
-     - run 01: the rule gives 128 and 17 macros
+     - 128 and 256 points differed by 1.9% in cells at the first synthesis,
+       less than synthesis settings move a count, so the rule does not separate
+       them and the planned 256 points with all 18 macros stand.
+     - run 01 (cell counts); run 10 and the release run (18 macros placed,
+       sign-off's macro check)
    * - R13
      - The overlap buffer and spectrum banks have windows of about three cycles.
      - minor
