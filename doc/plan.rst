@@ -471,7 +471,8 @@ value stands. At 128 points the IFFT's 128-sample line (``u_ifft/u_dl1``) goes,
 and at 512 a 256-sample line in a fakeregfile_128x64 joins it.
 
 The unit estimates of the plan against the synthesized counts of the frozen RTL
-(run 11), registers kept as the equivalence check needs them:
+(the release run, runs/r11_release.rst), registers kept as the equivalence
+check needs them:
 
 .. list-table::
    :header-rows: 1
@@ -482,27 +483,27 @@ The unit estimates of the plan against the synthesized counts of the frozen RTL
      - Registers
    * - ``chan_fft``
      - 19,000
-     - 23,053
+     - 23,111
      - 5,079
    * - ``chan_weight`` (with ramp and rotator), ``chan_spectrum``
      - 10,000
-     - 10,600
+     - 10,593
      - 2,200
    * - ``chan_ifft``
      - 12,000
-     - 17,474
+     - 17,665
      - 4,147
    * - ``chan_timing``, ``chan_reorder``, ``chan_packer``
      - 4,000
-     - 6,656
+     - 6,675
      - 2,508
    * - ``chan_input``, ``chan_regs``, ``chan_clocks``, top level
      - 5,000
-     - 3,177
+     - 3,162
      - 941
    * - Total
      - 50,000
-     - 60,960
+     - 61,206
      - 14,875
 
 Clocks and modes
@@ -598,7 +599,7 @@ The outline is a rectangle of aspect 3:2, long side east to west, sized so that
 standard cells, taps and macros fill 54% of the core. The cell area is the first
 synthesis with every flop counted as the scan flop that replaces it (SDFHx1 is
 0.073 µm² larger than DFFHQNx1), plus an estimate of the taps. For the frozen RTL
-that was 9,485 µm² of cells, 1,082 µm² for scan (14,875 flops) and 248 µm² of
+that was 9,500 µm² of cells, 1,082 µm² for scan (14,875 flops) and 248 µm² of
 taps, with 7,537 µm² of the 18 macros: a core of 226.0 × 150.7 µm at 53.9%,
 inside a die of 230.31 × 154.98 µm (35,693 µm², under the goal of 36,000 µm²).
 flow/outline.tcl computes the outline from the netlist, so it follows the RTL.
