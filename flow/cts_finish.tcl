@@ -100,6 +100,20 @@ dict for {key iterms} $sram_pins {
         dict set leaves_of $net_name $leaves
     }
     lassign [lrange [[lindex $iterms 0] getAvgXY] 1 2] x y
+
+    # The buffer stands 3 um into the channel from the clock pins, and at
+    # least 4 um inside the core's north and south edges. At the row end beside
+    # the macro, by the north edge, one dropped 7.26 mV on VDD (run 11).
+    set macro_box [[[lindex $iterms 0] getInst] getBBox]
+    set into [expr {round(3.0 * $dbu)}]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {$x - $into}]
+    } else {
+        set x [expr {$x + $into}]
+    }
+    set core_box [$block getCoreArea]
+    set inside [expr {round(4.0 * $dbu)}]
+    set y [expr {min(max($y, [$core_box yMin] + $inside), [$core_box yMax] - $inside)}]
     set best ""
     set best_distance inf
     foreach leaf [dict get $leaves_of $net_name] {
