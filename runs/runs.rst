@@ -12,7 +12,7 @@ r05_hold_fix_signoff       sign-off, 4 open    +44.8      0         +7.9 FF     
 r06_reset_fix_and_grid     sign-off, IR open   +42.0      0         +0.9 FF     0         0    11,044 µm² of cells
 r07_m5_pitch_signoff       all met, row stale  +44.3      0         +3.7 FF     0         0    11,071 µm² of cells
 r08_signoff_pass           SIGNOFF PASS        +44.3      0         +3.7 FF     0         0    11,071 µm² of cells
-r10_full_size_and_eco      sign-off, bench old +47.4      0         +5.1 FF     0         0    11,399 µm² of cells
+r10_full_size_and_eco      sign-off, 5 failed  +47.4      0         +5.1 FF     0         0    11,399 µm² of cells
 r11_release                sign-off, IR VDD    +47.7      0         +6.7 FF     0         0    11,460 µm² of cells
 =========================  ==================  =========  ========  ==========  ========  ===  ===================
 
