@@ -277,7 +277,7 @@ Where requests meet
    * - ``SYMBOL_LOST`` cleared in the cycle that a loss sets it
      - The bit stays set.
    * - A write to ``LOST`` or ``MISMATCH`` in the clk_core cycle of an event
-     that it counts
+       that it counts
      - The counter reads 1 afterwards: the clear comes first.
    * - ``LOOP_GAIN`` or ``LOCK_*`` written while a loop update runs
      - The update takes the values as they stand when the carrier's last beat

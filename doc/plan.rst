@@ -296,7 +296,7 @@ carrier, and the weighting pass of
 block b uses the slope and w stored under parity b mod 2, so the correction
 measured in block b applies from block b+2 exactly. Slopes start at 0.
 
-Lock: each block whose |E| is below ``LOCK_LEVEL`` increments the carrier's run
+Lock: each block whose magnitude of E is below ``LOCK_LEVEL`` increments the carrier's run
 count (it saturates at 255), and a block at or above the level clears it. The
 carrier's lock bit is set while the run count is at least ``LOCK_BLOCKS``.
 

@@ -115,17 +115,17 @@ blocked; the SPEF annotates every driven net of the netlist (380 outputs with
 no load have none). The Liberty model against the flat layout, in ps from the
 clk_core or clk_cfg pin:
 
-============  ======  =====================  =====================
-Port          Corner  Flat                   Model
-============  ======  =====================  =====================
-west_i[0]     SS      setup −156.2, hold 202.5   setup −134.7, hold 223.5
-div_sync      SS      setup −110.4, hold 160.0   setup −87.1, hold 182.5
-cfg_wdata[0]  SS      setup 36.5, hold 0.7       setup 43.1, hold 8.0
-east_i0[0]    SS      c2o 549.5 / 518.8          c2o 549.8 / 518.7
-cfg_rdata[0]  SS      c2o 553.2 / 481.2          c2o 553.6 / 480.9
-west_i[0]     FF      setup −114.2, hold 137.2   setup −102.2, hold 149.5
-east_i0[0]    FF      c2o 302.5 / 289.0          c2o 302.8 / 288.9
-============  ======  =====================  =====================
+============  ======  ==========================  ==========================
+Port          Corner  Flat                        Model
+============  ======  ==========================  ==========================
+west_i[0]     SS      setup −156.2, hold 202.5    setup −134.7, hold 223.5
+div_sync      SS      setup −110.4, hold 160.0    setup −87.1, hold 182.5
+cfg_wdata[0]  SS      setup 36.5, hold 0.7        setup 43.1, hold 8.0
+east_i0[0]    SS      c2o 549.5 / 518.8           c2o 549.8 / 518.7
+cfg_rdata[0]  SS      c2o 553.2 / 481.2           c2o 553.6 / 480.9
+west_i[0]     FF      setup −114.2, hold 137.2    setup −102.2, hold 149.5
+east_i0[0]    FF      c2o 302.5 / 289.0           c2o 302.8 / 288.9
+============  ======  ==========================  ==========================
 
 The outputs agree within 0.4 ps. On the inputs the model asks 7 to 23 ps more
 setup and 7 to 23 ps more hold than the flat timing, in every case on the safe
