@@ -200,7 +200,7 @@ ignored, and unmapped addresses read 0 and ignore writes.
    * - 0x221
      - ``LOCK_LEVEL``
      - R/W
-     - [23:0] lock threshold on |E|
+     - [23:0] lock threshold on the magnitude of E
    * - 0x222
      - ``LOCK_BLOCKS``
      - R/W
