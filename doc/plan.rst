@@ -697,7 +697,8 @@ crossings.
 
 Sign-off takes the SRAMs' power from their Liberty views, which give 3 to
 5.9 mW for each SRAM at our clock rates, two to four times the estimate above.
-At that power the SRAMs draw 102 of the block's 134 mW (run 05), and a register
+At that power the SRAMs draw 102 of the block's 134 mW at 128 points (run 05)
+and 109.5 of 141.9 mW at 256 points (run 11), and a register
 file 8.4 µm wide that one M5 strap of each rail crossed dropped 30 mV. The grid
 therefore has these straps:
 

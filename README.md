@@ -4,86 +4,94 @@ Staysail-CHAN is the channelizer and symbol-timing block of a DVB-S2X satellite
 gateway receiver. It takes one 531.25 Msample/s complex stream, splits it into
 up to eight carriers with a 1,024-point overlap-save filter bank (forward FFT,
 per-bin root-raised-cosine weights, a fractional-delay phase ramp applied by a
-CORDIC rotator, and subband IFFTs of 16 to 128 points), tracks each carrier's
+CORDIC rotator, and subband IFFTs of 16 to 256 points), tracks each carrier's
 symbol timing with a Gardner loop, and sends two samples per clk_div4 cycle to
-the carrier equalizers. It is one flat ASAP7 block, top module `chan`, at
-1.0625 GHz, with 17 SRAM macros and about 69,000 cells after routing.
+the carrier equalizers. Every received symbol reaches the east port once and in
+order across the wraps of the timing delay. It is one flat ASAP7 block, top
+module `chan`, at 1.0625 GHz, with 18 SRAM macros and about 71,000 cells after
+routing.
 
-![routed layout, run 07, supply straps left out](runs/layout.png)
+![routed layout, release 1.0, supply straps left out](runs/layout.png)
 
-## Targets and results
+## Release 1.0
 
-Figures are from run 07 (runs/r07_m5_pitch_signoff.rst): the routed layout of
-commit 7eb1259, a whole `signoff run signoff/chan.toml --record` on it, and the
-project's own checks on the same database and netlist. Run 08 repeated the
-whole sign-off on that layout with no pending row and ended in **SIGNOFF
-PASS** (29 checks passed, five not applicable). Run 09, `make signoff` from a
-clean checkout of commit ed3c8bf, rebuilt every level, passed sign-off with
-the same figures, wrote the hand-off views and passed every own check
-(runs/r08_signoff_pass.rst).
+Release 1.0 is commit @RELEASE_COMMIT@. Its figures come from run 12
+(runs/r12_release.rst): `make signoff` from a clean checkout of that commit
+with an empty HOME, which rebuilt every stage to GDS, the timing ECO
+included, ended in **@VERDICT@**, wrote the hand-off views and read them back,
+and passed every one of the project's own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | ≤ 1,024 clk_core cycles per block | 1,024 | r07 (bench `workload`) |
-| Setup at SS, both modes | ≥ 0 | +44.3 ps | r07 |
-| Hold, all corners, both modes | ≥ 0 | +3.7 ps at FF | r07 |
-| Die area, placed utilization | 54% starting | 227.07 × 152.82 µm (34,582 µm²), 54.8% | r07 |
-| Local density | < 65% | 58.4% | r07 |
-| Insertion delay clk_core / clk_div2 / clk_div4, SS | ≤ 350 / 420 / 420 ps | 287.5 / 283.6 / 327.9 ps | r07 |
-| Skew within domains / at crossings, SS | ≤ 80 ps | 27.9 / 36.5 ps at most | r07 |
-| Six clock pairs, SS and FF | ≥ 0 | pass, worst hold 12.1 ps at FF | r07 |
-| SLVT share | ≤ 35% | 1.02% of 68,281 cells | r07 |
-| Static IR drop, block share | ≤ 1% (7 mV) per rail | 6.34 mV VDD, 6.03 mV VSS | r07 |
-| DRC, LVS (metal traced), equivalence, crossings | clean | pass | r07 |
-| Bench, gate-level simulation on both netlists | 12 runs pass | pass | r07 |
-| Coverage | ≥ 90% lines and branches | 98.2% lines, 96.0% branches | r07, and CI |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r07, and CI |
-| Scan shift, four-state reset | every chain, no unknown control output | pass | r07 |
+| Throughput, sustained workload | ≤ 1,024 clk_core cycles per block | 1,024 | r12 (bench `workload`) |
+| Setup at SS, both modes | ≥ 0 | @SETUP@ | r12 |
+| Hold at SS and FF, both modes | ≥ 0 | @HOLD@ | r12 |
+| Die area | goal ≤ 36,000 µm² | 230.31 × 154.98 µm (35,693 µm²) | r12 |
+| Starting utilization, local density | 54%, < 65% | 54.8%, @DENSITY@ | r12 |
+| Insertion delay clk_core / clk_div2 / clk_div4, SS | ≤ 350 / 420 / 420 ps | @INSERTION@ | r12 |
+| Skew within domains / at crossings, SS | ≤ 80 ps | @SKEW@ | r12 |
+| Six clock pairs, SS and FF | ≥ 0 | @PAIRS@ | r12 |
+| SLVT share | ≤ 35% | @SLVT@ | r12 |
+| Static IR drop, block share | ≤ 1% (7 mV) per rail | @IR@ | r12 |
+| DRC, LVS (metal traced), equivalence, crossings | clean | pass | r12 |
+| Bench on RTL, gate-level simulation on both netlists | 12 runs pass | pass, 24 of 24 at gate level | r12 |
+| Coverage | ≥ 90% lines and branches | 98.6% lines, 96.7% branches | r12, and CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r12, and CI |
+| Scan shift, four-state reset | every chain, no unknown control output | pass, 16 chains | r12 |
 
-The die is 227.07 × 152.82 µm (34,582 µm²) with a core of 32,962 µm², and
-placement fills 54.8% of the core (cells, taps and the 17 SRAMs). Power at the
-workload is 133.5 mW, of which the SRAMs' Liberty views give 102 mW.
+Power at the sustained workload is @POWER@, of which the SRAMs' Liberty views
+give @MACRO_POWER@.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3a475cb. Run 07 and every later run use that RTL
-unchanged. A change to rtl/ from here on is an ECO, with its own sign-off
-configuration.
+The RTL is frozen at commit e03e57d. A first freeze (3a475cb, 128 points and
+17 SRAMs) was reopened for two reasons: the requirements plan 256 points with
+all 18 SRAMs, which the size rule does not argue against, and review case C2,
+a symbol repeated or lost at each wrap of the timing delay, which the window
+adjustment now fixes (doc/plan.rst, doc/design_review.rst). From e03e57d on, an
+RTL change needs a reason from a report, a review or a failing test, and goes
+in as an ECO with its own sign-off configuration.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst), the interface (doc/interface.rst),
-the RTL of every unit at full size, the testbench with coverage and mutants in
-CI, the constraints by mode, the flow from synthesis to GDS with hand-off
-views, and the project's own checks (clock trees, clock pairs, SLVT share,
-utilization, scan shift and four-state reset), each of which is seen to refuse
-a bad input (`make checks-cases`).
+Closed: the specification (doc/plan.rst) and interface (doc/interface.rst) with
+the window adjustment and its review, the RTL at full size, the testbench with
+coverage and mutants in CI, the constraints by mode, the flow from synthesis to
+GDS with its timing ECO on the routed database, the hand-off views and their
+read-back, the integration notes (doc/integration.rst), and the project's own
+checks, each of which is seen to refuse a bad input (`make checks-cases`).
 
 Open or weak:
 
-- Review case C2: a τ wrap repeats or skips one received symbol, and nothing at
-  the east port marks it (doc/design_review.rst).
-- Five mutants survive that no bench on the functional ports can catch
-  (runs/r06_reset_fix_and_grid.rst lists them with the reason for each). No run
-  uses test mode.
+- @IR_OPEN@
+- No bench run turns a carrier's loop off right after a wrap, enables a carrier
+  again with a wrap pending, or resets with a wrap pending; the model and RTL
+  follow the specification there, but no run compares them
+  (doc/design_review.rst, W1, W4, W5, W7, W10).
+- Four mutants survive (the bars are met); runs/r11_release.rst gives for each
+  why no port shows it. None was proved equivalent by the mutant check itself.
+- The Liberty model's input arcs ask 7 to 23 ps more setup and hold than the
+  flat layout, on the safe side; the cause was not found (runs/r11_release.rst).
 - The SRAMs' timing and power come from typical-only Liberty views, so every
-  figure that rests on them is an estimate, as sign-off notes.
-- The FF corner of the clock and clock-pair checks reads the flow's one SPEF,
-  extracted with a single set of RC rules.
-- The IR limit is met with 0.66 mV to spare on VDD, at the SRAMs' Liberty
-  power, which is two to four times the plan's 1.5 mW per SRAM.
+  figure that rests on them is an estimate. Their power is 3 to 5.9 mW each,
+  not the 1.5 mW that the requirements assume, and the grid was sized for it.
+- The loop tracks ±1,000 ppm once locked, at the signal level and gains of the
+  bench's `wraps` run; a cold start at that offset slips for about 40 blocks.
+- The own clock checks at FF read the flow's one SPEF.
 
 ## Using it
 
 The project needs the installed `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`,
-OpenROAD for pictures, and the synthesis, layout, simulation and equivalence
-tools named in tools/README.rst.
+OpenROAD and KLayout's Python module for pictures, and the synthesis, layout,
+simulation and equivalence tools named in tools/README.rst.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing test: bench, coverage and mutants on the RTL, the flow through placement, equivalence, early sign-off, floorplan check |
 | `make place` | synthesis, floorplan and placement |
-| `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks |
+| `make eco` | routing, then the timing ECO on the routed database |
+| `make signoff` | every stage to GDS, the whole sign-off, the hand-off views read back, and the project's own checks |
+| `make handoff` | the hand-off views under `build/flow/handoff/` (doc/integration.rst lists them) |
 
 Build output goes to `build/`.
