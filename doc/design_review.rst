@@ -79,8 +79,8 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - serious
      - Block share 1% from the SoC's M8 feed points; SoC 2%, stated in the
        integration notes.
-     - sign-off ir with the feed points as power sources (run 07: 6.34 mV
-       on VDD and 6.03 mV on VSS, limit 7 mV)
+     - sign-off ir with the feed points as power sources (run 12: 6.18 mV
+       on VDD and 6.59 mV on VSS, limit 7 mV)
    * - R10
      - Divider flops sit at the clk_core root; in shift the divided branches lead
        clk_core by 50 to 80 ps.

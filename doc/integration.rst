@@ -5,7 +5,7 @@ The gateway SoC holds four copies of the block, one per 500 MHz IF input. Each
 copy is a hard macro of 230.31 × 154.98 µm with its own LEF abstract, Liberty
 views at SS and FF, netlist, SPEF and SDC per mode. This note lists what the
 top level must provide and what it can rely on. Figures come from the release
-run (runs/r11_release.rst) unless another run is named.
+run (runs/r12_release.rst) unless another run is named.
 
 Views
 -----
@@ -38,10 +38,10 @@ Views
 
 The Liberty models were written without a driving cell on the ports and carry
 no on-chip variation: the top applies its own 5% derate to them. Their port
-arcs agree with the flat layout's to within 0.5 ps on the outputs. On the
-inputs the model takes the capturing register's clock about 18 ps earlier for
-setup and 18 ps later for hold at SS (10 ps at FF) than the flat timing, which
-lies on the safe side; the release record gives the figures.
+arcs agree with the flat layout's to within 0.3 ps on the outputs. On the
+inputs the model's setup and hold checks are 4 to 23 ps more demanding than
+the flat timing, on the safe side, for a reason not found; the release record
+gives the figures.
 
 Outline, pins and layers
 ------------------------
@@ -101,28 +101,28 @@ clock pin with the divider's delay included for the divided clocks:
    * - west
      - clk_div2
      - 34
-     - 274.0
-     - 161.2
+     - 316.3
+     - 188.6
    * - east
      - clk_div4
      - 70
-     - 298.3
-     - 177.8
+     - 348.4
+     - 205.6
    * - register port in
      - clk_cfg
      - 44
-     - 79.5
-     - 49.5
+     - 75.8
+     - 46.8
    * - register port out
      - clk_cfg
      - 33
-     - 78.9
-     - 48.8
+     - 76.2
+     - 46.9
    * - ``div_sync``
      - clk_core
      - 1
-     - 267.8
-     - 161.0
+     - 315.1
+     - 192.6
 
 Resets
 ------
@@ -142,9 +142,9 @@ the drops of the two levels add, so the block takes 1% (7 mV) from its feed
 points to every cell and leaves 2% to the SoC's M8 and M9 grid and bumps. The
 block's figure assumes that the SoC crosses the M7 straps with an M8 strap of
 each rail at least every 30 µm, with a via stack at every crossing. Sign-off
-measured 6.51 mV on VDD and 6.58 mV on VSS with feed points at those
+measured 6.18 mV on VDD and 6.59 mV on VSS with feed points at those
 crossings, and 141.9 mW at the sustained workload with all slots in use, of
-which the SRAMs' Liberty views give most. The SRAMs' power comes from their
+which the SRAMs' Liberty views give 109.5 mW. The SRAMs' power comes from their
 typical-only Liberty views (3 to 5.9 mW each), not from the 1.5 mW per SRAM of
 the early estimate, so the power and the drop are estimates.
 

@@ -471,7 +471,7 @@ value stands. At 128 points the IFFT's 128-sample line (``u_ifft/u_dl1``) goes,
 and at 512 a 256-sample line in a fakeregfile_128x64 joins it.
 
 The unit estimates of the plan against the synthesized counts of the frozen RTL
-(the release run, runs/r11_release.rst), registers kept as the equivalence
+(the release run, runs/r12_release.rst), registers kept as the equivalence
 check needs them:
 
 .. list-table::

@@ -15,32 +15,32 @@ routing.
 
 ## Release 1.0
 
-Release 1.0 is commit @RELEASE_COMMIT@. Its figures come from run 12
-(runs/r12_release.rst): `make signoff` from a clean checkout of that commit
-with an empty HOME, which rebuilt every stage to GDS, the timing ECO
-included, ended in **@VERDICT@**, wrote the hand-off views and read them back,
+Release 1.0 is the commit that carries this README. Its figures come from run
+12 (runs/r12_release.rst): `make signoff` from a clean checkout of commit
+d36f8ab with an empty HOME (later commits change only the documents and run
+records), which rebuilt every stage to GDS, the timing ECO included, ended in **SIGNOFF PASS**, wrote the hand-off views and read them back,
 and passed every one of the project's own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | ≤ 1,024 clk_core cycles per block | 1,024 | r12 (bench `workload`) |
-| Setup at SS, both modes | ≥ 0 | @SETUP@ | r12 |
-| Hold at SS and FF, both modes | ≥ 0 | @HOLD@ | r12 |
+| Setup at SS, both modes | ≥ 0 | +57.8 ps | r12 |
+| Hold at SS and FF, both modes | ≥ 0 | +5.5 ps at FF (shift), +6.1 ps (func) | r12 |
 | Die area | goal ≤ 36,000 µm² | 230.31 × 154.98 µm (35,693 µm²) | r12 |
-| Starting utilization, local density | 54%, < 65% | 54.8%, @DENSITY@ | r12 |
-| Insertion delay clk_core / clk_div2 / clk_div4, SS | ≤ 350 / 420 / 420 ps | @INSERTION@ | r12 |
-| Skew within domains / at crossings, SS | ≤ 80 ps | @SKEW@ | r12 |
-| Six clock pairs, SS and FF | ≥ 0 | @PAIRS@ | r12 |
-| SLVT share | ≤ 35% | @SLVT@ | r12 |
-| Static IR drop, block share | ≤ 1% (7 mV) per rail | @IR@ | r12 |
+| Starting utilization, local density | 54%, < 65% | 54.8%, 60.1% | r12 |
+| Insertion delay clk_core / clk_div2 / clk_div4, SS | ≤ 350 / 420 / 420 ps | 330.6 / 329.1 / 369.6 ps | r12 |
+| Skew within domains / at crossings, SS | ≤ 80 ps | 30.8 / 41.7 ps at most | r12 |
+| Six clock pairs, SS and FF | ≥ 0 | all met, worst hold 21.4 ps at FF | r12 |
+| SLVT share | ≤ 35% | 0.81% of 70,634 cells | r12 |
+| Static IR drop, block share | ≤ 1% (7 mV) per rail | 6.18 mV VDD, 6.59 mV VSS | r12 |
 | DRC, LVS (metal traced), equivalence, crossings | clean | pass | r12 |
 | Bench on RTL, gate-level simulation on both netlists | 12 runs pass | pass, 24 of 24 at gate level | r12 |
 | Coverage | ≥ 90% lines and branches | 98.6% lines, 96.7% branches | r12, and CI |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r12, and CI |
 | Scan shift, four-state reset | every chain, no unknown control output | pass, 16 chains | r12 |
 
-Power at the sustained workload is @POWER@, of which the SRAMs' Liberty views
-give @MACRO_POWER@.
+Power at the sustained workload is 141.9 mW, of which the SRAMs' Liberty views
+give 109.5 mW (estimates, from typical-only views).
 
 ## RTL freeze
 
@@ -63,15 +63,17 @@ checks, each of which is seen to refuse a bad input (`make checks-cases`).
 
 Open or weak:
 
-- @IR_OPEN@
+- The IR drop leaves 0.41 mV of the 7 mV share on VSS and 0.82 mV on VDD. Run
+  11 missed VDD by 0.26 mV at an SRAM clock buffer by the north edge, which the
+  clock script now places away from the row end (runs/r11_release.rst).
 - No bench run turns a carrier's loop off right after a wrap, enables a carrier
   again with a wrap pending, or resets with a wrap pending; the model and RTL
   follow the specification there, but no run compares them
   (doc/design_review.rst, W1, W4, W5, W7, W10).
 - Four mutants survive (the bars are met); runs/r11_release.rst gives for each
   why no port shows it. None was proved equivalent by the mutant check itself.
-- The Liberty model's input arcs ask 7 to 23 ps more setup and hold than the
-  flat layout, on the safe side; the cause was not found (runs/r11_release.rst).
+- The Liberty model's input arcs ask 4 to 23 ps more setup and hold than the
+  flat layout, on the safe side; the cause was not found (runs/r12_release.rst).
 - The SRAMs' timing and power come from typical-only Liberty views, so every
   figure that rests on them is an estimate. Their power is 3 to 5.9 mW each,
   not the 1.5 mW that the requirements assume, and the grid was sized for it.
