@@ -140,7 +140,7 @@ $(HANDOFF_DIR)/scan_chains.txt: build/checks/netlist/6_final.v scripts/scan_chai
 
 # Each view read back in a fresh session: the abstract against the routed
 # database, the netlist and SPEF, and the port arcs of the Liberty model
-# beside the flat layout's, at SS and FF
+# beside the flat layout's, at SS and FF, which must agree within 2 ps
 .PHONY: handoff-readback
 handoff-readback: handoff scripts/handoff_readback.tcl
 	status=0; \
@@ -151,6 +151,8 @@ handoff-readback: handoff scripts/handoff_readback.tcl
 		READBACK_SDC=$(HANDOFF_DIR)/model_sdc/chan_func.sdc $(LAYOUT) scripts/handoff_readback.tcl \
 		> $(HANDOFF_DIR)/readback_$(view)_$(corner).log 2>&1 || status=1;)) \
 	grep -h '^READBACK\|^FAIL' $(HANDOFF_DIR)/readback_*.log | tee $(HANDOFF_DIR)/readback.txt; \
+	tclsh scripts/handoff_compare.tcl $(HANDOFF_DIR)/readback.txt | tee $(HANDOFF_DIR)/compare.txt; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
 $(HANDOFF_DIR)/model_sdc/chan_func.sdc: $(RESULTS)/6_final.gds

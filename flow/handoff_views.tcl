@@ -4,7 +4,7 @@
 # HANDOFF_CORNER names the corner (slow or fast) and HANDOFF_LIBS its Liberty.
 # The model is written from HANDOFF_MODEL_SDC, a copy of the functional SDC
 # without set_driving_cell, because the model would count the port's driver
-# into every arc.
+# into every arc, and without derates.
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
 
@@ -19,6 +19,12 @@ set_propagated_clock [all_clocks]
 
 # The model carries the trees' own delay, not the port's source latency.
 set_clock_latency -source 0 [all_clocks]
+
+# The top applies its own on-chip variation to the model's arcs, so the SDC's
+# derates come off here. With them the writer put 5% of the clock insertion
+# and data path into every input check (21 ps at SS on west_i) but none into
+# the clock-to-output arcs.
+unset_timing_derate
 write_timing_model -library_name chan_$corner $out/chan_$corner.lib
 
 # The abstract and the SDC are written once, with the slow corner.

@@ -126,3 +126,4 @@ checks-cases: $(CLOCK_DESIGN) $(CELL_MODELS)
 		$(call simulate,scan_shift_tb,+incdir+$(CHECK_CASES_DIR)/enable_low $(CELL_MODELS) \
 		tests/cases/scan_shift_sim/enable_low.v tests/scan_shift_tb.sv))
 	@$(call refuse,reset_sim/unreset_tag,$(call simulate,reset_tb,tests/cases/reset_sim/unreset_tag.sv tests/reset_tb.sv))
+	@$(call refuse,handoff_compare/derated_model,tclsh scripts/handoff_compare.tcl tests/cases/handoff_compare/derated_model.txt)
