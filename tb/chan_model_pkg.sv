@@ -71,13 +71,16 @@ package chan_model_pkg;
     bit [63:0] data;
   } scheduled_write_t;
 
-  // how one pass served one carrier: slope, and +1 extra beat, -1 beat left out, 0 as normal
+  // how one pass served one carrier: slope, +1 extra beat, -1 beat left out, 0 as normal, the
+  // loop enable, and +1 or -1 where the block's loop update wrapped
   typedef struct packed {
     int block;
     int carrier;
     int slope;
     int adjust;
     bit lost;
+    bit loop_enable;
+    int wrap;
   } carrier_pass_t;
 
   // arithmetic helpers
@@ -780,6 +783,7 @@ package chan_model_pkg;
       cplx_t mid;
       cplx_t on_time;
       longint error_sum;
+      int wraps_before;
       block = blocks_begun - 1;
       c = order[next_carrier];
       apply_weight_writes(block, c);
@@ -791,7 +795,8 @@ package chan_model_pkg;
       window_last[c] = window_stored[c][block % 2];
       served_block[c] = block;
       room = setting[c].start >= 16 && slot_owner[setting[c].start - 1] < 0;
-      served = '{block: block, carrier: c, slope: slope[c][block % 2], adjust: 0, lost: 0};
+      served = '{block: block, carrier: c, slope: slope[c][block % 2], adjust: 0, lost: 0,
+                 loop_enable: setting[c].loop_enable, wrap: 0};
       first_beat = 0;
       if (difference == 1 && room) begin
         first_beat = -1;
@@ -830,7 +835,9 @@ package chan_model_pkg;
         beat.follow = (n != first_beat);
         expected.push_back(beat);
       end
+      wraps_before = wraps_up[c] - wraps_down[c];
       loop_update(block, c, error_sum);
+      passes[passes.size() - 1].wrap = wraps_up[c] - wraps_down[c] - wraps_before;
       history[c].push_back(loop_view(c));
       next_carrier++;
     endfunction

@@ -4,7 +4,7 @@ package chan_stimulus_pkg;
   localparam real PI = 3.14159265358979323846;
   localparam real ROTATOR_GAIN = 1.64676;
   localparam int UNIT_WEIGHT = 2487;
-  localparam int FFT_POINTS = 1024;
+  localparam int SPECTRUM_POINTS = 1024;
 
   // xorshift64*, so that runs repeat whatever the simulator does with $urandom
   class chan_random;
@@ -136,7 +136,7 @@ package chan_stimulus_pkg;
       end
       sum_i = sum_i * amplitude / $sqrt(2.0);
       sum_q = sum_q * amplitude / $sqrt(2.0);
-      angle = 2.0 * PI * real'((longint'(centre) * longint'(n)) % FFT_POINTS) / real'(FFT_POINTS);
+      angle = 2.0 * PI * real'((longint'(centre) * longint'(n)) % SPECTRUM_POINTS) / real'(SPECTRUM_POINTS);
       re = sum_i * $cos(angle) - sum_q * $sin(angle);
       im = sum_i * $sin(angle) + sum_q * $cos(angle);
     endfunction
@@ -149,6 +149,7 @@ package chan_stimulus_pkg;
     bit decided_q[$];
     int block[$];
     int start;
+    int stop;
     int checked;
     int deleted;
     int inserted;
@@ -185,7 +186,8 @@ package chan_stimulus_pkg;
 
     // Align the first decisions with the sent symbols, then walk both. A decision that does not
     // follow on is classed by the next twelve: one sent symbol missing, one decided twice, or a
-    // wrong decision. Returns 0 when no alignment is found.
+    // wrong decision. Returns 0 when no alignment is found. The decisions cover sent symbols
+    // start to stop - 1.
     function bit compare();
       int alignments;
       int k;
@@ -227,6 +229,7 @@ package chan_stimulus_pkg;
           p++;
         end
       end
+      stop = p;
       return 1;
     endfunction
   endclass

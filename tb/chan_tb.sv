@@ -75,6 +75,11 @@ module chan_tb;
 
   // run settings
   string test_name;
+  typedef enum int {RUN_NONE, RUN_WORKLOAD, RUN_SIZES, RUN_DESCRIPTORS, RUN_LOCK, RUN_SLIP, RUN_RESETS,
+                    RUN_WEST, RUN_B2, RUN_DIRECT, RUN_REGISTERS, RUN_WRAPS, RUN_TESTMODE} run_t;
+  run_t started = RUN_NONE;
+  bit finished = 0;
+  bit failed = 0;
   real core_period;
   real cfg_period;
   real cfg_start;
@@ -132,6 +137,9 @@ module chan_tb;
   int misplace_request;
   longint block_done_edge[$];
 
+  // two stages of the reset with a wrap pending, in a loop that the compiler keeps rolled
+  int window_stages;
+
   // east monitor and checker
   bit east_watch;
   bit east_hold_ready;
@@ -175,6 +183,7 @@ module chan_tb;
   // failure
 
   function automatic void fail(string message);
+    failed = 1;
     $display("ERROR at %0t ns (core edge %0d, test %s): %s", $realtime, core_edge, test_name, message);
     $display("BENCH FAIL");
     $finish;
@@ -490,26 +499,45 @@ module chan_tb;
     if (cfg_aborted) fail($sformatf("read of 0x%03h aborted", addr));
   endtask
 
-  // PASS_COUNT, within what the ports allow: no fewer than the blocks seen, no more than complete
   task automatic read_pass_count(output int passes);
     bit [31:0] value;
-    int low;
     reg_read(ADDR_PASS_COUNT, value);
+    passes = pass_count(value);
+  endtask
+
+  // PASS_COUNT, within what the ports allow: no fewer than the blocks seen, no more than complete
+  function automatic int pass_count(bit [31:0] value);
+    int passes;
     passes = int'(value[15:0]);
-    low = blocks_seen;
     if (value[31:16] != 0) fail($sformatf("PASS_COUNT upper bits set: %h", value));
     if (is_quiet && passes != store.complete_blocks())
       fail($sformatf("PASS_COUNT %0d, expected %0d after %0d samples", passes, store.complete_blocks(),
                      store.count()));
-    if (passes < low || passes > store.complete_blocks())
-      fail($sformatf("PASS_COUNT %0d outside %0d .. %0d", passes, low, store.complete_blocks()));
-  endtask
+    if (passes < blocks_seen || passes > store.complete_blocks())
+      fail($sformatf("PASS_COUNT %0d outside %0d .. %0d", passes, blocks_seen, store.complete_blocks()));
+    return passes;
+  endfunction
 
   // register writes that the model sees
 
   task automatic write_desc(input int c, input bit [31:0] word);
     int first_pass;
     int last_pass;
+    write_desc_counted(c, word, first_pass, last_pass);
+  endtask
+
+  // a descriptor write that must apply from one known pass
+  task automatic write_desc_at(input int c, input bit [31:0] word, input int pass);
+    int first_pass;
+    int last_pass;
+    write_desc_counted(c, word, first_pass, last_pass);
+    if (first_pass != pass || last_pass != pass)
+      fail($sformatf("descriptor %0d was meant for pass %0d, but PASS_COUNT read %0d and %0d around the write",
+                     c, pass, first_pass, last_pass));
+  endtask
+
+  task automatic write_desc_counted(input int c, input bit [31:0] word, output int first_pass,
+                                    output int last_pass);
     checker_hold++;
     read_pass_count(first_pass);
     reg_write(ADDR_DESC + 4 * c, word);
@@ -598,16 +626,15 @@ module chan_tb;
     int field;
     int first;
     int last;
-    int passes;
     loop_view_t view;
     c = (addr - ADDR_DESC) / 4;
     field = (addr - ADDR_DESC) % 4;
     first = (addr >= ADDR_DESC && addr < ADDR_DESC + 4 * CARRIERS) ? carrier_updates[c] : 0;
+    reg_read(addr, value);
     if (addr == ADDR_PASS_COUNT) begin
-      read_pass_count(passes);
+      void'(pass_count(value));
       return;
     end
-    reg_read(addr, value);
     if (addr < ADDR_WEIGHT_END) begin
       if (!table_known[addr / 2]) return;
       wanted = addr % 2 ? table_shadow[addr / 2][63:32] : table_shadow[addr / 2][31:0];
@@ -668,15 +695,17 @@ module chan_tb;
   endfunction
 
   task automatic check_all_registers();
+    int addresses[$];
     for (int c = 0; c < CARRIERS; c++)
-      for (int field = 0; field < 4; field++) check_register(ADDR_DESC + 4 * c + field);
-    check_register(ADDR_LOOP_GAIN);
-    check_register(ADDR_LOCK_LEVEL);
-    check_register(ADDR_LOCK_BLOCKS);
-    check_register(ADDR_STATUS);
-    check_register(ADDR_MISMATCH);
-    check_register(ADDR_LOST);
-    check_register(ADDR_PASS_COUNT);
+      for (int field = 0; field < 4; field++) addresses.push_back(ADDR_DESC + 4 * c + field);
+    addresses.push_back(ADDR_LOOP_GAIN);
+    addresses.push_back(ADDR_LOCK_LEVEL);
+    addresses.push_back(ADDR_LOCK_BLOCKS);
+    addresses.push_back(ADDR_STATUS);
+    addresses.push_back(ADDR_MISMATCH);
+    addresses.push_back(ADDR_LOST);
+    addresses.push_back(ADDR_PASS_COUNT);
+    foreach (addresses[k]) check_register(addresses[k]);
   endtask
 
   // waiting
@@ -1048,6 +1077,58 @@ module chan_tb;
     check_all_registers();
   endtask
 
+  // poll PASS_COUNT until it reaches a value; returns the count read
+  task automatic await_pass_count(input int target, output int passes);
+    do read_pass_count(passes);
+    while (passes < target);
+  endtask
+
+  // The first block from first_block on whose loop update wraps carrier c, from a copy of the
+  // model run over the samples already sent; -1 when none of them does.
+  function automatic int predicted_wrap(int c, int first_block);
+    chan_model ahead;
+    ahead = outcomes.live[0].fork_copy();
+    while (ahead.step());
+    foreach (ahead.passes[k])
+      if (ahead.passes[k].carrier == c && ahead.passes[k].block >= first_block &&
+          ahead.passes[k].wrap != 0)
+        return ahead.passes[k].block;
+    return -1;
+  endfunction
+
+  // Wait for a wrap of carrier c in a block b whose pass has begun while pass b+1 has not, so
+  // that a descriptor written now applies from pass b+1. Returns b. Fails when 40 blocks bring
+  // none.
+  task automatic await_wrap(input int c, output int wrap_block);
+    int passes;
+    int first_block;
+    int checked;
+    int limit;
+    first_block = store.complete_blocks() < 2 ? 0 : store.complete_blocks() - 2;
+    limit = store.complete_blocks() + 40;
+    checked = -1;
+    wrap_block = -1;
+    forever begin
+      @(core_post);
+      if (wrap_block < 0) begin
+        if (store.complete_blocks() > limit)
+          fail($sformatf("carrier %0d did not wrap in 40 blocks", c));
+        if (store.complete_blocks() != checked) begin
+          checked = store.complete_blocks();
+          wrap_block = predicted_wrap(c, first_block);
+        end
+        continue;
+      end
+      read_pass_count(passes);
+      if (passes == wrap_block + 1) return;
+      if (passes > wrap_block + 1) begin
+        first_block = wrap_block + 1;
+        wrap_block = -1;
+        checked = -1;
+      end
+    end
+  endtask
+
   // poll PASS_COUNT until it moves, so that the next write lands just after a pass start
   task automatic await_pass_start(output int passes);
     int first;
@@ -1365,6 +1446,76 @@ module chan_tb;
       quiesce();
     end
     check_all_registers();
+    run_window_reset();
+  endtask
+
+  // A datapath reset right after a wrap up, with the wrapped slope still pending, then a wrap
+  // down within eight updates of the reset. The blocks after the reset follow a model that starts
+  // from zero, so no beat is added or left out for the old wrap, and the new wrap counts as a slip
+  // of its own instead of undoing the old one. The integral gain is at its largest and the symbol
+  // rate 2,000 ppm off before the reset and 1,200 ppm the other way after it, so that the loop
+  // moves a sample within a few blocks. After the reset the delay starts 0.1 sample from the
+  // loop's, and every decided symbol is checked.
+  task automatic run_window_reset();
+    int wrap_block;
+    int first_wrap;
+    int direction;
+    int passes;
+    chan_symbol_stream stream;
+    chan_model model;
+    for (int stage = 0; stage < window_stages; stage++) begin
+      datapath_reset(100.0, 0);
+      plan_carrier(0, 256, 16, 150, 12000.0, stage == 0 ? 1.0 : 1.1, 1.0, 2.8, 1);
+      plan_rate[0] = stage == 0 ? -2000.0e-6 : 1200.0e-6;
+      build_source();
+      write_setting(ADDR_LOOP_GAIN, 32'h0000_0000);
+      write_setting(ADDR_LOCK_LEVEL, 32'd60000);
+      write_setting(ADDR_LOCK_BLOCKS, 32'd4);
+      if (stage == 0) load_weights(0);
+      write_desc(0, plan_desc(0, 1));
+      record_beats = 1;
+      recorded.delete();
+      recorded_seen.delete();
+      resume();
+      if (stage > 0) break;
+
+      // stop the west port once the wrap's update is done, before the block that uses it
+      await_wrap(0, wrap_block);
+      while (carrier_updates[0] < wrap_block + 1) @(core_post);
+      west_on = 0;
+      wait_core(64);
+      direction = 0;
+      foreach (outcomes.live[0].passes[k])
+        if (outcomes.live[0].passes[k].carrier == 0 && outcomes.live[0].passes[k].block == wrap_block)
+          direction = outcomes.live[0].passes[k].wrap;
+      if (direction != 1) fail("the first wrap before the reset is not a wrap up");
+      read_pass_count(passes);
+      if (carrier_updates[0] != wrap_block + 1 || passes > wrap_block + 2)
+        fail("the reset does not come between the wrap and the block that uses it");
+      $display("carrier 0: wrap up in block %0d, datapath reset after update %0d and %0d passes",
+               wrap_block, carrier_updates[0], passes);
+    end
+
+    // TRACK read after every update or so, so that a slip cancelled against the old wrap shows
+    while (carrier_updates[0] < 14) begin
+      check_register(ADDR_DESC + 2);
+      wait_core(700);
+    end
+    quiesce();
+    check_all_registers();
+    model = outcomes.live[0];
+    first_wrap = -1;
+    foreach (model.passes[k])
+      if (model.passes[k].carrier == 0 && model.passes[k].wrap != 0 && first_wrap < 0) begin
+        first_wrap = model.passes[k].block;
+        direction = model.passes[k].wrap;
+      end
+    $display("carrier 0: first wrap after the reset in block %0d, %s", first_wrap,
+             direction > 0 ? "up" : "down");
+    if (first_wrap < 0 || first_wrap > 7 || direction != -1)
+      fail("no wrap down within eight updates of the reset");
+    stream = decided_stream(0, 0, store.complete_blocks());
+    if (stream.deleted != 0) fail("carrier 0 lost a symbol after the reset");
   endtask
 
   task automatic start_resets_traffic();
@@ -1711,19 +1862,33 @@ module chan_tb;
   endtask
 
   // Two 256-point carriers at opposite symbol-rate offsets, so that each wraps every 16 blocks
-  // or so, first alone, then with the tracked carriers and their guard groups filling all 1,024
-  // slots, then with carrier 0's guard group given to another carrier.
+  // or so. They run alone, then with the tracked carriers and their guard groups filling all
+  // 1,024 slots, then with carrier 0's guard group given to another carrier. Each is then
+  // disabled for a gap with a wrap pending, and last carrier 0's loop is turned off right after
+  // a wrap and its guard group given away.
   task automatic run_wraps();
     localparam real OFFSET = 990.0e-6;
     localparam int CHECK_FROM = 20;
-    chan_symbol_stream streams [2];
+    localparam int PHASES = 5;
+    chan_symbol_stream before_gap [2];
+    chan_symbol_stream after_gap [2];
     chan_model model;
-    int phase_end [3];
-    int extra [3];
-    int left_out [3];
-    int lost_in [3];
+    int phase_end [PHASES];
+    int extra [PHASES];
+    int left_out [PHASES];
+    int lost_in [PHASES];
+    int gap_length [2];
+    int gap_first [2];
+    int gap_end [2];
+    int gap_order[$];
+    int c;
+    int wrap_block;
+    int loop_off_block;
+    int passes;
     int phase;
+    int adjusted;
     int lost_seen;
+    bit guard_given;
     bit [31:0] value;
     plan_carrier(0, 256, 16, 150, 12000.0, 0.5, 1.0, 2.8, 1);
     plan_carrier(1, 256, 288, 421, 12000.0, 0.5, 1.0, 2.8, 1);
@@ -1752,8 +1917,11 @@ module chan_tb;
     quiesce();
     phase_end[0] = store.complete_blocks();
 
-    // allocation full: guard groups at 0, 272, 544, 816, 896 and 976
+    // Allocation full: guard groups at 0, 272, 544, 816, 896 and 976. Descriptor 7 is enabled
+    // but larger than the IFFT, so the block treats it as disabled, and the guard groups of
+    // carriers 0 and 1 that its range covers stay idle.
     for (int c = 2; c < 6; c++) write_desc(c, plan_desc(c, 1));
+    write_desc(7, desc_word(1, 1, log2i(IFFT_MAX_POINTS) - 3, 40, 0));
     resume();
     wait_carrier_blocks(0, 84);
     quiesce();
@@ -1769,16 +1937,62 @@ module chan_tb;
     quiesce();
     phase_end[2] = store.complete_blocks();
     check_all_registers();
+    if (!outcomes.live[0].lock[0] || !outcomes.live[0].lock[1])
+      fail("carriers 0 and 1 are not locked after three phases of wraps");
+
+    // Each carrier disabled from the block after a wrap, so that the wrapped slope is still
+    // pending, and enabled again after a gap of three passes (carrier 1) or two (carrier 0). The
+    // other parity then holds the slope from before the wrap.
+    write_desc(6, plan_desc(6, 0));
+    resume();
+    gap_length = '{2, 3};
+    gap_order.push_back(1);
+    gap_order.push_back(0);
+    foreach (gap_order[k]) begin
+      c = gap_order[k];
+      await_wrap(c, wrap_block);
+      gap_first[c] = wrap_block + 1;
+      gap_end[c] = gap_first[c] + gap_length[c];
+      write_desc_at(c, plan_desc(c, 0), gap_first[c]);
+      await_pass_count(gap_end[c], passes);
+      if (passes != gap_end[c]) fail($sformatf("carrier %0d's gap ran past pass %0d", c, gap_end[c]));
+      write_desc_at(c, plan_desc(c, 1), gap_end[c]);
+      $display("carrier %0d: wrap in block %0d, disabled for blocks %0d to %0d", c, wrap_block,
+               gap_first[c], gap_end[c] - 1);
+    end
+    wait_carrier_blocks(0, carrier_updates[0] + 8);
+    quiesce();
+    phase_end[3] = store.complete_blocks();
+
+    // Carrier 0's loop turned off in the block right after a wrap, and its symbol rate made
+    // nominal so that the held delay stays right. Its guard group goes to carrier 6 from the
+    // third block after the wrap, the first that the software rule allows.
+    resume();
+    await_wrap(0, wrap_block);
+    loop_off_block = wrap_block + 1;
+    plan_loop[0] = 0;
+    write_desc_at(0, plan_desc(0, 1), loop_off_block);
+    waves[0].set_rate_offset(0.0);
+    await_pass_count(loop_off_block + 2, passes);
+    if (passes != loop_off_block + 2) fail("the guard group was given away late");
+    write_desc_at(6, plan_desc(6, 1), loop_off_block + 2);
+    $display("carrier 0: wrap in block %0d, loop off from block %0d, guard group taken from block %0d",
+             wrap_block, loop_off_block, loop_off_block + 2);
+    wait_carrier_blocks(0, carrier_updates[0] + 12);
+    quiesce();
+    phase_end[4] = store.complete_blocks();
+    check_all_registers();
 
     // the model's record of each phase
     model = outcomes.live[0];
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < PHASES; k++) begin
       extra[k] = 0;
       left_out[k] = 0;
       lost_in[k] = 0;
     end
     foreach (model.passes[k]) begin
-      phase = model.passes[k].block < phase_end[0] ? 0 : model.passes[k].block < phase_end[1] ? 1 : 2;
+      phase = 0;
+      while (phase < PHASES - 1 && model.passes[k].block >= phase_end[phase]) phase++;
       if (model.passes[k].block < CHECK_FROM) continue;
       if (model.passes[k].adjust == 1) extra[phase]++;
       if (model.passes[k].adjust == -1) left_out[phase]++;
@@ -1787,41 +2001,70 @@ module chan_tb;
         fail($sformatf("carrier %0d without a signal wrapped in block %0d", model.passes[k].carrier,
                        model.passes[k].block));
     end
-    for (int k = 0; k < 3; k++)
-      $display("phase %0d (blocks to %0d): %0d wraps up with an extra beat, %0d wraps down, %0d wraps up losing a symbol",
+    for (int k = 0; k < PHASES; k++)
+      $display("phase %0d (blocks to %0d): %0d extra beats, %0d beats left out, %0d wraps up losing a symbol",
                k + 1, phase_end[k] - 1, extra[k], left_out[k], lost_in[k]);
     $display("wraps up %0d, wraps down %0d in all, carrier 0 %0d up %0d down, carrier 1 %0d up %0d down",
              model.wraps_up[0] + model.wraps_up[1], model.wraps_down[0] + model.wraps_down[1],
              model.wraps_up[0], model.wraps_down[0], model.wraps_up[1], model.wraps_down[1]);
     if (extra[0] < 2 || left_out[0] < 2 || extra[1] < 1 || left_out[1] < 1 || lost_in[2] < 1 ||
-        lost_in[0] + lost_in[1] != 0 || extra[2] != 0)
+        lost_in[0] + lost_in[1] + lost_in[3] + lost_in[4] != 0 || extra[2] != 0)
       fail("the phases do not show the wraps they are meant to test");
-    if (!model.lock[0] || !model.lock[1]) fail("carriers 0 and 1 end without lock");
 
-    // every sent symbol exactly once and in order, from the port's on-time samples
+    // the gaps: no pass in them, a fresh start after them, and a stale slope met after that
+    for (int c = 0; c < 2; c++) begin
+      adjusted = 0;
+      foreach (model.passes[k]) begin
+        if (model.passes[k].carrier != c) continue;
+        if (model.passes[k].block >= gap_first[c] && model.passes[k].block < gap_end[c])
+          fail($sformatf("carrier %0d was served in block %0d of its gap", c, model.passes[k].block));
+        if (model.passes[k].block == gap_end[c] && model.passes[k].adjust != 0)
+          fail($sformatf("carrier %0d's first block after its gap was adjusted", c));
+        if (model.passes[k].block > gap_end[c] && model.passes[k].block <= gap_end[c] + 2 &&
+            model.passes[k].adjust != 0) begin
+          adjusted++;
+          $display("carrier %0d: %s in block %0d, %0d after the gap", c,
+                   model.passes[k].adjust > 0 ? "an extra beat" : "a beat left out", model.passes[k].block,
+                   model.passes[k].block - gap_end[c]);
+        end
+      end
+      if (adjusted == 0) fail($sformatf("carrier %0d met no stale slope after its gap", c));
+    end
+
+    // the loop turned off: the wrap's extra beat comes with the guard group idle, and from then on
+    // no beat is added or left out, with the guard group taken
+    guard_given = 0;
+    foreach (model.passes[k]) begin
+      if (model.passes[k].carrier == 6 && model.passes[k].block == loop_off_block + 2) guard_given = 1;
+      if (model.passes[k].carrier != 0 || model.passes[k].block < loop_off_block - 1) continue;
+      if (model.passes[k].block == loop_off_block - 1 && model.passes[k].wrap != 1)
+        fail("carrier 0's loop was turned off after a block that did not wrap up");
+      if (model.passes[k].block >= loop_off_block && model.passes[k].loop_enable)
+        fail($sformatf("carrier 0's loop was still on in block %0d", model.passes[k].block));
+      if (model.passes[k].block == loop_off_block + 1 && model.passes[k].adjust != 1)
+        fail("carrier 0 gave no extra beat for the wrap before its loop was turned off");
+      if (model.passes[k].block >= loop_off_block + 2 && (model.passes[k].adjust != 0 || model.passes[k].lost))
+        fail($sformatf("carrier 0 adjusted block %0d with its loop off", model.passes[k].block));
+    end
+    if (!guard_given) fail("carrier 6 did not take carrier 0's guard group when the rule allows");
+
+    // Every sent symbol exactly once and in order, from the port's on-time samples, on each side
+    // of the gaps. After a gap the stream starts afresh, later than where it stopped.
     lost_seen = 0;
     for (int c = 0; c < 2; c++) begin
-      streams[c] = new(waves[c]);
-      foreach (recorded_seen[k])
-        if (recorded_seen[k].tag == c && recorded_seen[k].block >= CHECK_FROM)
-          streams[c].decide(recorded_seen[k].i1, recorded_seen[k].q1, recorded_seen[k].block);
-      if (!streams[c].compare())
-        fail($sformatf("carrier %0d: the decided symbols do not align with the sent ones", c));
-      $display("carrier %0d: %0d symbols checked from block %0d, %0d missing, %0d repeated, %0d wrong",
-               c, streams[c].checked, CHECK_FROM, streams[c].deleted, streams[c].inserted, streams[c].errors);
-      foreach (streams[c].deleted_block[k]) begin
-        $display("carrier %0d: a symbol is missing at the start of block %0d", c, streams[c].deleted_block[k]);
-        if (streams[c].deleted_block[k] < phase_end[1])
+      before_gap[c] = decided_stream(c, CHECK_FROM, gap_first[c]);
+      after_gap[c] = decided_stream(c, gap_end[c], phase_end[4]);
+      if (after_gap[c].start < before_gap[c].stop)
+        fail($sformatf("carrier %0d sent symbol %0d again after its gap", c, after_gap[c].start));
+      $display("carrier %0d: symbols %0d to %0d, then %0d to %0d after the gap", c, before_gap[c].start,
+               before_gap[c].stop - 1, after_gap[c].start, after_gap[c].stop - 1);
+      foreach (before_gap[c].deleted_block[k])
+        if (before_gap[c].deleted_block[k] < phase_end[1] || before_gap[c].deleted_block[k] >= phase_end[2])
           fail($sformatf("carrier %0d lost a symbol in block %0d, where its guard group is idle", c,
-                         streams[c].deleted_block[k]));
-      end
-      foreach (streams[c].inserted_block[k])
-        $display("carrier %0d: a symbol is repeated in block %0d", c, streams[c].inserted_block[k]);
-      foreach (streams[c].error_block[k])
-        $display("carrier %0d: a wrong decision in block %0d", c, streams[c].error_block[k]);
-      if (streams[c].inserted != 0 || streams[c].errors != 0)
-        fail($sformatf("carrier %0d's symbol stream is not continuous", c));
-      lost_seen += streams[c].deleted;
+                         before_gap[c].deleted_block[k]));
+      if (after_gap[c].deleted != 0)
+        fail($sformatf("carrier %0d lost a symbol after its gap", c));
+      lost_seen += before_gap[c].deleted;
     end
     reg_read(ADDR_LOST, value);
     $display("LOST reads %0d, %0d symbols missing from the decided streams", value, lost_seen);
@@ -1838,6 +2081,31 @@ module chan_tb;
     clear_lost(32'h0000_0000);
     check_register(ADDR_LOST);
   endtask
+
+  // Decided symbols of carrier c in blocks first_block to end_block - 1 against the sent ones.
+  // A missing symbol is returned for the caller to judge; a repeated or wrong one fails.
+  function automatic chan_symbol_stream decided_stream(int c, int first_block, int end_block);
+    chan_symbol_stream stream;
+    stream = new(waves[c]);
+    foreach (recorded_seen[k])
+      if (recorded_seen[k].tag == c && recorded_seen[k].block >= first_block &&
+          recorded_seen[k].block < end_block)
+        stream.decide(recorded_seen[k].i1, recorded_seen[k].q1, recorded_seen[k].block);
+    if (!stream.compare())
+      fail($sformatf("carrier %0d, blocks %0d to %0d: the decided symbols do not align with the sent ones",
+                     c, first_block, end_block - 1));
+    $display("carrier %0d, blocks %0d to %0d: %0d symbols checked, %0d missing, %0d repeated, %0d wrong",
+             c, first_block, end_block - 1, stream.checked, stream.deleted, stream.inserted, stream.errors);
+    foreach (stream.deleted_block[k])
+      $display("carrier %0d: a symbol is missing at the start of block %0d", c, stream.deleted_block[k]);
+    foreach (stream.inserted_block[k])
+      $display("carrier %0d: a symbol is repeated in block %0d", c, stream.inserted_block[k]);
+    foreach (stream.error_block[k])
+      $display("carrier %0d: a wrong decision in block %0d", c, stream.error_block[k]);
+    if (stream.inserted != 0 || stream.errors != 0)
+      fail($sformatf("carrier %0d's symbol stream is not continuous", c));
+    return stream;
+  endfunction
 
   // Test mode with scan_en low: every root on scan_clk. The west side takes a sample on every edge
   // with west_valid high, and valid comes at most every other edge with random gaps, so a divided
@@ -1937,6 +2205,83 @@ module chan_tb;
     check_register(11);
   endtask
 
+  // Each run stands in a process of its own. With all twelve in the main process, the compiled
+  // bench held one function of 430,000 lines, which took over 20 minutes to compile.
+
+  initial begin : workload_process
+    wait (started == RUN_WORKLOAD);
+    run_workload();
+    finished = 1;
+  end
+
+  initial begin : sizes_process
+    wait (started == RUN_SIZES);
+    run_sizes();
+    finished = 1;
+  end
+
+  initial begin : descriptors_process
+    wait (started == RUN_DESCRIPTORS);
+    run_descriptors();
+    finished = 1;
+  end
+
+  initial begin : lock_process
+    wait (started == RUN_LOCK);
+    run_lock();
+    finished = 1;
+  end
+
+  initial begin : slip_process
+    wait (started == RUN_SLIP);
+    run_slip();
+    finished = 1;
+  end
+
+  initial begin : resets_process
+    wait (started == RUN_RESETS);
+    run_resets();
+    finished = 1;
+  end
+
+  initial begin : west_process
+    wait (started == RUN_WEST);
+    run_west();
+    run_case3();
+    finished = 1;
+  end
+
+  initial begin : b2_process
+    wait (started == RUN_B2);
+    run_b2();
+    finished = 1;
+  end
+
+  initial begin : direct_process
+    wait (started == RUN_DIRECT);
+    run_direct();
+    finished = 1;
+  end
+
+  initial begin : registers_process
+    wait (started == RUN_REGISTERS);
+    run_registers();
+    run_weights();
+    finished = 1;
+  end
+
+  initial begin : wraps_process
+    wait (started == RUN_WRAPS);
+    run_wraps();
+    finished = 1;
+  end
+
+  initial begin : testmode_process
+    wait (started == RUN_TESTMODE);
+    run_test_mode();
+    finished = 1;
+  end
+
   // main
 
   initial begin : main
@@ -1945,6 +2290,7 @@ module chan_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.941176;
     scan_clocks = test_name == "testmode";
+    window_stages = 2;
     test_mode = scan_clocks;
     if (scan_clocks) core_period = 10.0;
     cfg_period = 5.0;
@@ -1999,31 +2345,26 @@ module chan_tb;
 
     initial_reset();
     case (test_name)
-      "workload": run_workload();
-      "sizes": run_sizes();
-      "descriptors": run_descriptors();
-      "lock": run_lock();
-      "slip": run_slip();
-      "resets": run_resets();
-      "west": begin
-        run_west();
-        run_case3();
-      end
-      "b2": run_b2();
-      "direct": run_direct();
-      "registers": begin
-        run_registers();
-        run_weights();
-      end
-      "wraps": run_wraps();
-      "testmode": run_test_mode();
+      "workload": started = RUN_WORKLOAD;
+      "sizes": started = RUN_SIZES;
+      "descriptors": started = RUN_DESCRIPTORS;
+      "lock": started = RUN_LOCK;
+      "slip": started = RUN_SLIP;
+      "resets": started = RUN_RESETS;
+      "west": started = RUN_WEST;
+      "b2": started = RUN_B2;
+      "direct": started = RUN_DIRECT;
+      "registers": started = RUN_REGISTERS;
+      "wraps": started = RUN_WRAPS;
+      "testmode": started = RUN_TESTMODE;
       default: fail($sformatf("no test named %s", test_name));
     endcase
+    wait (finished);
     if (!is_quiet) quiesce();
     if (beats_checked == 0 && test_name != "registers") fail("no east beat was checked");
     $display("%0d beats checked against the model, %0d outcome forks, %0d core cycles", beats_checked,
              outcomes.forks, core_edge);
-    $display("BENCH PASS");
+    if (!failed) $display("BENCH PASS");
     $finish;
   end
 
