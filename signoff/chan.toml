@@ -120,3 +120,30 @@ reason = "access words held in clk_cfg from the request until the acknowledge, t
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
 reason = "read data held in clk_core from done until the request falls, taken in clk_cfg once done has passed its synchronizer"
+
+# Faults of the window adjustment's review (W1, W4, W5, W7, W10), each put back
+# into the RTL; the bench run that covers the case must fail on it
+[[fault]]
+name = "loop_off_slope"
+patch = "tests/faults/loop_off_slope.patch"
+fails = "bench:run/test=wraps"
+
+[[fault]]
+name = "reset_window_count"
+patch = "tests/faults/reset_window_count.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "reset_wrap_state"
+patch = "tests/faults/reset_wrap_state.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "oversized_room"
+patch = "tests/faults/oversized_room.patch"
+fails = "bench:run/test=wraps"
+
+[[fault]]
+name = "gap_window_step"
+patch = "tests/faults/gap_window_step.patch"
+fails = "bench:run/test=wraps"
