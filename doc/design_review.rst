@@ -149,7 +149,7 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
        carrier) or leaves out its repeated first beat. Without room the symbol
        is lost, ``SYMBOL_LOST`` is set and ``LOST`` counts it.
      - bench ``wraps``: two 256-point carriers at ±990 ppm, every symbol
-       decided and matched against the sent stream (6,532 and 6,521 symbols),
+       decided and matched against the sent stream (9,351 and 9,271 symbols),
        with the guard groups idle, at the full allocation of 1,024 slots, and
        with a guard group taken (two symbols lost, ``LOST`` reads 2), against
        the model and the direct filter; ``slip``
@@ -196,8 +196,10 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - The slope and window count are stored after every block, from the held
        delay when the loop is off; the guard group is kept for two blocks after
        the loop is turned off.
-     - the model follows the rule; no bench run turns the loop off right after
-       a wrap (open)
+     - bench ``wraps``, last phase: carrier 0's loop is turned off in the block
+       after a wrap up and its guard group is taken two blocks later; the
+       wrap's extra beat comes once and no later block is adjusted, with every
+       decided symbol matched to the sent stream
    * - W2
      - At 512 points a 512-point carrier moved from slot 512 to 16 gets its
        slope after its first slot of block b+2 (1,688 cycles needed, 1,552
@@ -218,13 +220,16 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
        over a reset would add a beat and later drop one without a wrap.
      - minor
      - Reset clears the stored slope and window count of both parities.
-     - bench ``resets`` checks the block after each reset against a model
-       that starts from 0; no run has a wrap pending at a reset (open)
+     - bench ``resets``, last part: a datapath reset after the update of a wrap
+       up and before the block that uses it; every beat after the reset matches
+       a model that starts from 0, and every decided symbol the sent stream
    * - W5
      - The reset list did not name the previous-wrap state of the slip counter.
      - minor
      - Reset leaves the carrier with no previous wrap.
-     - specification; no run slips across a reset (open)
+     - bench ``resets``, last part: after the reset that follows a wrap up, the
+       first wrap down comes within eight updates and counts as a slip of its
+       own (``TRACK`` read after every update or so)
    * - W6
      - A write to ``LOST`` in the cycle of a loss had no stated outcome.
      - minor
@@ -234,8 +239,9 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - "Enabled carrier" in the room rule could mean the raw enable bit.
      - minor
      - A carrier that the pass treats as enabled.
-     - specification and model; no run places an oversized descriptor below a
-       tracked carrier (open)
+     - bench ``wraps``, second phase: descriptor 7 is enabled with 512 points
+       at slot 0, over the guard groups of carriers 0 and 1, and their wraps up
+       still get the extra beat
    * - W8
      - The wrap interval at 20 ppm was misstated (12,000 blocks).
      - minor
@@ -252,8 +258,10 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - minor
      - The window step is taken as 0 in a pass that follows one that did not
        serve the carrier.
-     - the model follows the rule; no run enables a carrier again after a
-       gap with a wrap pending (open)
+     - bench ``wraps``, fourth phase: each carrier disabled in the block after
+       a wrap, for two and three blocks; the first block after the gap is
+       not adjusted, the next ones adjust to the stale slope, and the decided
+       symbols after the gap follow on with none missing or sent again
    * - W11
      - "The block after a wrap" could be read as block b+1.
      - minor

@@ -5,7 +5,7 @@ The gateway SoC holds four copies of the block, one per 500 MHz IF input. Each
 copy is a hard macro of 230.31 × 154.98 µm with its own LEF abstract, Liberty
 views at SS and FF, netlist, SPEF and SDC per mode. This note lists what the
 top level must provide and what it can rely on. Figures come from the release
-run (runs/r12_release.rst) unless another run is named.
+run (runs/r13_release.rst) unless another run is named.
 
 Views
 -----
@@ -36,12 +36,14 @@ Views
    * - Read-back figures
      - ``readback.txt``
 
-The Liberty models were written without a driving cell on the ports and carry
-no on-chip variation: the top applies its own 5% derate to them. Their port
-arcs agree with the flat layout's to within 0.3 ps on the outputs. On the
-inputs the model's setup and hold checks are 4 to 23 ps more demanding than
-the flat timing, on the safe side, for a reason not found; the release record
-gives the figures.
+The Liberty models were written without a driving cell on the ports and with
+the SDC's derates taken off, so they carry none of the block's on-chip
+variation: the top applies its own to them. In release 1.0 the models still
+carried the derates on their input checks, which asked 4 to 23 ps more setup
+and hold than the flat timing; the clock-to-output arcs were written without
+them. ``make handoff-readback`` compares every port arc of the model with the
+flat layout's at SS and FF and fails beyond 2 ps. In the release run they agree
+within 0.3 ps (run 14, runs/r13_release.rst).
 
 Outline, pins and layers
 ------------------------

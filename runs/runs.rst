@@ -12,9 +12,12 @@ r05_hold_fix_signoff       sign-off, 4 open    +44.8      0         +7.9 FF     
 r06_reset_fix_and_grid     sign-off, IR open   +42.0      0         +0.9 FF     0         0    11,044 µm² of cells
 r07_m5_pitch_signoff       all met, row stale  +44.3      0         +3.7 FF     0         0    11,071 µm² of cells
 r08_signoff_pass           SIGNOFF PASS        +44.3      0         +3.7 FF     0         0    11,071 µm² of cells
+r09 (in r08_signoff_pass)  SIGNOFF PASS        +44.3      0         +3.7 FF     0         0    11,071 µm² of cells
 r10_full_size_and_eco      sign-off, 5 failed  +47.4      0         +5.1 FF     0         0    11,399 µm² of cells
 r11_release                sign-off, IR VDD    +47.7      0         +6.7 FF     0         0    11,460 µm² of cells
 r12_release                SIGNOFF PASS        +57.8      0         +5.5 FF     0         0    11,439 µm² of cells
+r13_release (run 13)       SIGNOFF PASS        +57.8      0         +5.5 FF     0         0    11,439 µm² of cells
+r13_release (run 14)       SIGNOFF PASS        +57.8      0         +5.5 FF     0         0    11,439 µm² of cells
 =========================  ==================  =========  ========  ==========  ========  ===  ===================
 
 WNS and hold of r03 are the flow's own at global route; from r04 on they are sign-off's (setup at SS, hold at FF). Each run has its record beside this table.
