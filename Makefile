@@ -3,25 +3,41 @@
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 
+# Grades: chan is the released block at 1.0625 GHz, chan_1188 the 1.1875 GHz
+# grade. Each has its own constraints, flow settings, build folders and
+# sign-off configuration; the targets below build the one named by GRADE.
+GRADES := chan chan_1188
+GRADE ?= chan
+GRADE_SUFFIX := $(patsubst chan%,%,$(GRADE))
+FLOW_VARIANT := $(if $(GRADE_SUFFIX),$(patsubst _%,%,$(GRADE_SUFFIX)),base)
+FLOW_CONFIG := flow/config$(GRADE_SUFFIX).mk
+FLOW_SETTINGS := $(sort flow/config.mk $(FLOW_CONFIG))
+FUNC_SDC := constraints/$(GRADE)_func.sdc
+SHIFT_SDC := constraints/$(GRADE)_shift.sdc
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
+
 include tools/tools.mk
 
 PYTHON ?= python3
 PYTHON_EXE ?= python3
-SYNTH_DIR := build/synth
+SYNTH_DIR := build/synth$(GRADE_SUFFIX)
 FLOW_DIR := build/flow
-RESULTS := $(FLOW_DIR)/results/asap7/chan/base
-REPORTS := $(FLOW_DIR)/reports/asap7/chan/base
+RESULTS := $(FLOW_DIR)/results/asap7/chan/$(FLOW_VARIANT)
+REPORTS := $(FLOW_DIR)/reports/asap7/chan/$(FLOW_VARIANT)
+STAMPS := $(FLOW_DIR)/$(if $(GRADE_SUFFIX),stamps$(GRADE_SUFFIX)/,)
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := $(wildcard constraints/*.sdc)
-FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/timing_report.tcl
-CTS_SCRIPTS := flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/modes.tcl flow/timing_report.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/grt_prepare.tcl flow/grt_finish.tcl flow/drt_finish.tcl flow/modes.tcl \
+SDC_FILES := $(sort constraints/chan_func.sdc constraints/chan_shift.sdc constraints/chan_common.sdc \
+	$(FUNC_SDC) $(SHIFT_SDC) $(if $(GRADE_SUFFIX),constraints/$(GRADE).sdc))
+FLOORPLAN_SCRIPTS := $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_SCRIPTS := $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/timing_report.tcl
+CTS_SCRIPTS := $(FLOW_SETTINGS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/modes.tcl flow/timing_report.tcl
+ROUTE_SCRIPTS := $(FLOW_SETTINGS) flow/grt_prepare.tcl flow/grt_finish.tcl flow/drt_finish.tcl flow/modes.tcl \
 	flow/timing_report.tcl
-ECO_SCRIPTS := flow/config.mk flow/eco.tcl flow/modes.tcl $(ECO_REPAIR_TCL)
-FINAL_SCRIPTS := flow/config.mk
-HANDOFF_DIR := $(FLOW_DIR)/handoff
+ECO_SCRIPTS := $(FLOW_SETTINGS) flow/eco.tcl flow/modes.tcl $(ECO_REPAIR_TCL)
+FINAL_SCRIPTS := $(FLOW_SETTINGS)
+HANDOFF_DIR := $(FLOW_DIR)/handoff$(GRADE_SUFFIX)
+IMAGES_DIR := $(FLOW_DIR)/images$(GRADE_SUFFIX)
 CORNER_LIBS_slow = $(foreach flavour,LVT RVT SLVT,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
@@ -48,28 +64,28 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	@$(call restamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 
 $(SYNTH_DIR)/chan.v: $(SYNTH_DIR)/inputs.sha256
-	$(call synthesize,$(SYNTH_DIR),constraints/chan_func.sdc,$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Floorplan: outline, scan flops, pins, SRAMs, taps and power grid
 floorplan: $(RESULTS)/2_floorplan.def
 
-$(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/chan.v FORCE
+$(STAMPS)floorplan.sha256: $(SYNTH_DIR)/chan.v FORCE
 	@$(call restamp,$(SYNTH_DIR)/chan.v $(SDC_FILES) $(FLOORPLAN_SCRIPTS) tools/tools.mk)
 
-$(RESULTS)/2_floorplan.def: $(FLOW_DIR)/floorplan.sha256
+$(RESULTS)/2_floorplan.def: $(STAMPS)floorplan.sha256
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/chan.v $(RESULTS)/1_2_yosys.v
-	echo "source constraints/chan_func.sdc" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(FUNC_SDC)" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	DEF_SOURCE=$(RESULTS)/2_floorplan.odb DEF_TARGET=$@ $(LAYOUT) flow/write_def.tcl
 
 # Placement: timing-driven global placement, scan chains, repair
 place: $(RESULTS)/3_place.def
 
-$(FLOW_DIR)/place.sha256: $(RESULTS)/2_floorplan.def FORCE
-	@$(call restamp,$(FLOW_DIR)/floorplan.sha256 $(PLACE_SCRIPTS) tools/tools.mk)
+$(STAMPS)place.sha256: $(RESULTS)/2_floorplan.def FORCE
+	@$(call restamp,$(STAMPS)floorplan.sha256 $(PLACE_SCRIPTS) tools/tools.mk)
 
-$(RESULTS)/3_place.def: $(FLOW_DIR)/place.sha256
+$(RESULTS)/3_place.def: $(STAMPS)place.sha256
 	$(ORFS) do-place
 	DEF_SOURCE=$(RESULTS)/3_place.odb DEF_TARGET=$@ $(LAYOUT) flow/write_def.tcl
 	sed -n '1,/^$$/p' $(REPORTS)/3_place_timing.rpt
@@ -77,10 +93,10 @@ $(RESULTS)/3_place.def: $(FLOW_DIR)/place.sha256
 # Clock trees, then setup repair at SS and hold repair at FF in both modes
 cts: $(RESULTS)/4_cts.def
 
-$(FLOW_DIR)/cts.sha256: $(RESULTS)/3_place.def FORCE
-	@$(call restamp,$(FLOW_DIR)/place.sha256 $(CTS_SCRIPTS) tools/tools.mk)
+$(STAMPS)cts.sha256: $(RESULTS)/3_place.def FORCE
+	@$(call restamp,$(STAMPS)place.sha256 $(CTS_SCRIPTS) tools/tools.mk)
 
-$(RESULTS)/4_cts.def: $(FLOW_DIR)/cts.sha256
+$(RESULTS)/4_cts.def: $(STAMPS)cts.sha256
 	$(ORFS) do-cts
 	DEF_SOURCE=$(RESULTS)/4_cts.odb DEF_TARGET=$@ $(LAYOUT) flow/write_def.tcl
 	sed -n '1,/^$$/p' $(REPORTS)/4_cts_timing.rpt
@@ -90,10 +106,10 @@ $(RESULTS)/4_cts.def: $(FLOW_DIR)/cts.sha256
 # route and fill cells
 route: $(RESULTS)/5_3_fillcell.def
 
-$(FLOW_DIR)/route.sha256: $(RESULTS)/4_cts.def FORCE
-	@$(call restamp,$(FLOW_DIR)/cts.sha256 $(ROUTE_SCRIPTS) tools/tools.mk)
+$(STAMPS)route.sha256: $(RESULTS)/4_cts.def FORCE
+	@$(call restamp,$(STAMPS)cts.sha256 $(ROUTE_SCRIPTS) tools/tools.mk)
 
-$(RESULTS)/5_3_fillcell.def: $(FLOW_DIR)/route.sha256
+$(RESULTS)/5_3_fillcell.def: $(STAMPS)route.sha256
 	$(ORFS) do-5_1_grt
 	DEF_SOURCE=$(RESULTS)/5_1_grt.odb DEF_TARGET=$(RESULTS)/5_1_grt.def $(LAYOUT) flow/write_def.tcl
 	sed -n '1,/^$$/p' $(REPORTS)/5_1_grt_timing.rpt
@@ -106,10 +122,10 @@ $(RESULTS)/5_3_fillcell.def: $(FLOW_DIR)/route.sha256
 # change. The result is 5_route, which the final stage takes.
 eco: $(RESULTS)/5_route.def
 
-$(FLOW_DIR)/eco.sha256: $(RESULTS)/5_3_fillcell.def FORCE
-	@$(call restamp,$(FLOW_DIR)/route.sha256 $(ECO_SCRIPTS) tools/tools.mk)
+$(STAMPS)eco.sha256: $(RESULTS)/5_3_fillcell.def FORCE
+	@$(call restamp,$(STAMPS)route.sha256 $(ECO_SCRIPTS) tools/tools.mk)
 
-$(RESULTS)/5_route.def: $(FLOW_DIR)/eco.sha256
+$(RESULTS)/5_route.def: $(STAMPS)eco.sha256
 	rm -f $(REPORTS)/5_4_eco_after.rpt
 	ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	DEF_SOURCE=$(RESULTS)/5_route.odb DEF_TARGET=$@ $(LAYOUT) flow/write_def.tcl
@@ -117,16 +133,18 @@ $(RESULTS)/5_route.def: $(FLOW_DIR)/eco.sha256
 # Parasitics, final database, netlist and GDS
 final: $(RESULTS)/6_final.gds
 
-$(FLOW_DIR)/final.sha256: $(RESULTS)/5_route.def FORCE
-	@$(call restamp,$(FLOW_DIR)/eco.sha256 $(FINAL_SCRIPTS) tools/tools.mk)
+$(STAMPS)final.sha256: $(RESULTS)/5_route.def FORCE
+	@$(call restamp,$(STAMPS)eco.sha256 $(FINAL_SCRIPTS) tools/tools.mk)
 
-$(RESULTS)/6_final.gds: $(FLOW_DIR)/final.sha256
+$(RESULTS)/6_final.gds: $(STAMPS)final.sha256
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
 # Hand-off views: GDS, LEF abstract, Liberty of each corner (each in a session
 # of its own), netlist, SPEF, the SDC of each mode, and the clocks' insertion
-# delay at the port registers
+# delay at the port registers. The model SDC is the grade's functional SDC and
+# the files that it sources, with set_driving_cell taken out.
+MODEL_SDC := $(HANDOFF_DIR)/model_sdc/$(notdir $(FUNC_SDC))
 handoff: $(HANDOFF_DIR)/chan_slow.lib $(HANDOFF_DIR)/chan_fast.lib $(HANDOFF_DIR)/clock_latency.txt \
 		$(HANDOFF_DIR)/scan_chains.txt
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/chan.gds
@@ -148,22 +166,23 @@ handoff-readback: handoff scripts/handoff_readback.tcl
 		$(LAYOUT) scripts/handoff_readback.tcl > $(HANDOFF_DIR)/readback_abstract.log 2>&1 || status=1; \
 	$(foreach corner,slow fast,$(foreach view,flat model,READBACK_VIEW=$(view) READBACK_CORNER=$(corner) \
 		HANDOFF_DIR=$(HANDOFF_DIR) READBACK_LIBS="$(CORNER_LIBS_$(corner))" \
-		READBACK_SDC=$(HANDOFF_DIR)/model_sdc/chan_func.sdc $(LAYOUT) scripts/handoff_readback.tcl \
+		READBACK_SDC=$(MODEL_SDC) READBACK_CLOCKS_SDC=$(HANDOFF_DIR)/$(notdir $(FUNC_SDC)) \
+		$(LAYOUT) scripts/handoff_readback.tcl \
 		> $(HANDOFF_DIR)/readback_$(view)_$(corner).log 2>&1 || status=1;)) \
 	grep -h '^READBACK\|^FAIL' $(HANDOFF_DIR)/readback_*.log | tee $(HANDOFF_DIR)/readback.txt; \
 	tclsh scripts/handoff_compare.tcl $(HANDOFF_DIR)/readback.txt | tee $(HANDOFF_DIR)/compare.txt; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	exit $$status
 
-$(HANDOFF_DIR)/model_sdc/chan_func.sdc: $(RESULTS)/6_final.gds
+$(MODEL_SDC): $(RESULTS)/6_final.gds
 	mkdir -p $(@D)
-	cp constraints/chan_func.sdc $@
+	cp $(filter-out constraints/chan_common.sdc %_shift.sdc,$(SDC_FILES)) $(@D)
 	sed '/set_driving_cell/d' constraints/chan_common.sdc > $(@D)/chan_common.sdc
 
-$(HANDOFF_DIR)/chan_%.lib: $(HANDOFF_DIR)/model_sdc/chan_func.sdc flow/handoff_views.tcl
-	HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" HANDOFF_DIR=$(HANDOFF_DIR) \
+$(HANDOFF_DIR)/chan_%.lib: $(MODEL_SDC) flow/handoff_views.tcl
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBRARY=$(GRADE)_$* \
 		HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_MODEL_SDC=$< \
-		FUNC_SDC_FILE=constraints/chan_func.sdc SHIFT_SDC_FILE=constraints/chan_shift.sdc \
+		FUNC_SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
 		$(LAYOUT) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_DIR)/chan_$*.log
 
 $(HANDOFF_DIR)/clock_latency.txt: $(RESULTS)/6_final.gds
@@ -174,28 +193,28 @@ $(HANDOFF_DIR)/clock_latency.txt: $(RESULTS)/6_final.gds
 	cat $(CHECKS_DIR)/clock/ports_FF.txt >> $@
 
 # Layout pictures of each saved stage
-images: $(foreach stage,3_place 4_cts 5_route 6_final,$(FLOW_DIR)/images/$(stage).png) $(FLOW_DIR)/images/units.png
+images: $(foreach stage,3_place 4_cts 5_route 6_final,$(IMAGES_DIR)/$(stage).png) $(IMAGES_DIR)/units.png
 
-$(FLOW_DIR)/images/%.png: $(RESULTS)/%.def flow/layout_image.tcl
+$(IMAGES_DIR)/%.png: $(RESULTS)/%.def flow/layout_image.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(PLATFORM_LEFS)" \
 		$(PINNED) openroad -exit flow/layout_image.tcl > $(@D)/$*.log 2>&1
 
 # The placed design with its cells and SRAMs coloured by unit
-$(FLOW_DIR)/images/units.png: $(RESULTS)/3_place.def scripts/unit_picture.py
+$(IMAGES_DIR)/units.png: $(RESULTS)/3_place.def scripts/unit_picture.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/unit_picture.py $< $@ $(filter-out %tech_1x_201209.lef,$(PLATFORM_LEFS))
 
 # Supply feed points for sign-off, from the power grid's M7 straps
 power-sources: $(RESULTS)/2_floorplan.def
-	$(PYTHON) signoff/power_sources.py $< signoff/chan.power.toml
+	$(PYTHON) signoff/power_sources.py $< signoff/$(GRADE).power.toml
 
 # Checks
 early: $(RESULTS)/3_place.def
-	$(PINNED) signoff run signoff/chan.toml --early $<
+	$(PINNED) signoff run $(SIGNOFF_CONFIG) --early $<
 
 check-floorplan: $(RESULTS)/3_place.def
-	CHECK_DESIGN=$< CHECK_SETTINGS=flow/config.mk CHECK_LEFS="$(PLATFORM_LEFS)" \
+	CHECK_DESIGN=$< CHECK_SETTINGS="$(FLOW_SETTINGS)" CHECK_LEFS="$(PLATFORM_LEFS)" \
 		$(LAYOUT) scripts/check_floorplan.tcl
 
 # Each case is a layout that the check must refuse, with the lines that it
@@ -216,31 +235,40 @@ check-floorplan-cases:
 include tools/equiv.mk
 include scripts/checks.mk
 
-# Landing checks: the bench on the RTL with its coverage and mutants, the flow
-# through placement with its checks, and the placed netlist's equivalence with
-# the RTL
-.PHONY: ci ci-function ci-layout
+# Landing checks: the bench on the RTL with its coverage and mutants, and for
+# each grade the flow through placement with its checks and the placed
+# netlist's equivalence with the RTL. Both grades share the RTL and the bench,
+# so these run once, in the released configuration.
+.PHONY: ci ci-function ci-layout ci-layout-grade
 
 ci: ci-function ci-layout
 
 ci-function:
 	$(PINNED) signoff run signoff/chan.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 
-ci-layout: place check-floorplan check-floorplan-cases early equiv
+ci-layout:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) ci-layout-grade &&) true
 
-# Release: every level from a clean checkout to GDS (the timing ECO included),
+ci-layout-grade: place check-floorplan check-floorplan-cases early equiv
+
+# Release: every grade from a clean checkout to GDS (the timing ECO included),
 # the whole sign-off with its figures recorded in runs/signoff.csv, the hand-off
 # views read back, and the project's own checks and worst paths on the routed
-# design. A failing step does not stop the others.
-.PHONY: signoff
+# design. A failing step does not stop the others, nor the other grade.
+.PHONY: signoff signoff-grade
 
 FINAL_CHECKS := CLOCK_DESIGN=$(RESULTS)/6_final.odb CLOCK_SPEF_SS=$(RESULTS)/6_final.spef \
 	CLOCK_SPEF_FF=$(RESULTS)/6_final.spef SCAN_NETLIST=$(CHECKS_DIR)/netlist/6_final.v \
 	RESET_NETLIST=$(CHECKS_DIR)/netlist/6_final.v
 
-signoff: final images
+signoff:
 	status=0; \
-	$(PINNED) signoff run signoff/chan.toml -j $(THREADS) --record || status=1; \
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) signoff-grade || status=1;) \
+	exit $$status
+
+signoff-grade: final images
+	status=0; \
+	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	$(MAKE) --no-print-directory -k checks worst-paths checks-cases $(FINAL_CHECKS) || status=1; \
 	exit $$status

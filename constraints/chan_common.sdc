@@ -1,4 +1,4 @@
-# Port environment and budgets of chan, shared by both modes (the mode sets port_clock and scan_budget)
+# Port environment and budgets of chan, shared by both modes (the mode sets core_period, port_clock and scan_budget)
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -53,6 +53,6 @@ set_output_delay {*}[at_mean_arrival $port_clock(scan)] -min 0 $scan_outputs
 set resets [get_ports {rst_n rst_cfg_n}]
 # Both resets are asynchronous and reach only two-flop synchronizers, so they
 # get no input delay and are bounded like a clock crossing instead.
-set_max_delay 941.176 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 # The synchronizers take care of hold on the asynchronous resets.
 set_false_path -hold -from $resets

@@ -1,6 +1,9 @@
 # Functional mode of chan
 
-set core_period 941.176
+# clk_core period in ps: the released grade's, unless a grade's own file set it first
+if {![info exists core_period]} {
+    set core_period 941.176
+}
 
 # Mode pins
 # scan_en is low in functional mode, so every scan flop takes its functional input.
@@ -61,5 +64,5 @@ set port_clock(sync) clk_core
 set port_clock(scan) clk_core
 # scan_en holds every scan flop on its functional input, so the chain ends
 # carry nothing here. They get a quarter of the period, as in shift.
-set scan_budget 235
+set scan_budget [expr {round($core_period / 4)}]
 source [file join [file dirname [info script]] chan_common.sdc]

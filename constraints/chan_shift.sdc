@@ -1,5 +1,11 @@
 # Scan shift mode of chan
 
+# clk_core period in ps, for the reset synchronizers' bound: the released
+# grade's, unless a grade's own file set it first
+if {![info exists core_period]} {
+    set core_period 941.176
+}
+
 # Mode pins
 # scan_en is high through the whole shift, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]

@@ -31,6 +31,8 @@ export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/pdn.tcl
+# Core M5 and M6 strap pitch: at 2.7 um the worst drop was 6.6 mV of 7 (run 14)
+export PDN_STRAP_PITCH = 2.7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -1,7 +1,8 @@
 # Hand-off views of chan at one corner: Liberty model, and at SS also the LEF
 # abstract and the SDC of each mode
 
-# HANDOFF_CORNER names the corner (slow or fast) and HANDOFF_LIBS its Liberty.
+# HANDOFF_CORNER names the corner (slow or fast), HANDOFF_LIBS its Liberty and
+# HANDOFF_LIBRARY the model's library name.
 # The model is written from HANDOFF_MODEL_SDC, a copy of the functional SDC
 # without set_driving_cell, because the model would count the port's driver
 # into every arc, and without derates.
@@ -25,7 +26,7 @@ set_clock_latency -source 0 [all_clocks]
 # and data path into every input check (21 ps at SS on west_i) but none into
 # the clock-to-output arcs.
 unset_timing_derate
-write_timing_model -library_name chan_$corner $out/chan_$corner.lib
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) $out/chan_$corner.lib
 
 # The abstract and the SDC are written once, with the slow corner.
 if {$corner eq "slow"} {
@@ -37,6 +38,6 @@ if {$corner eq "slow"} {
     set_mode shift
     define_scene shift -mode shift -liberty $::env(HANDOFF_LIBS)
     read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-    write_sdc -mode func $out/chan_func.sdc
-    write_sdc -mode shift $out/chan_shift.sdc
+    write_sdc -mode func $out/[file tail $::env(FUNC_SDC_FILE)]
+    write_sdc -mode shift $out/[file tail $::env(SHIFT_SDC_FILE)]
 }

@@ -72,6 +72,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set taps [tap_count $width $height $row_height $macro_heights]
 }
 
+# A grade that must fit the released block's place in the SoC keeps its core,
+# given as CORE_SIZE, and the utilization is what its netlist makes of it.
+if {[info exists ::env(CORE_SIZE)]} {
+    lassign $::env(CORE_SIZE) width height
+    set taps [tap_count $width $height $row_height $macro_heights]
+    puts [format "Outline: core of %s x %s um given, against %.1f um2 at %.0f%% utilization" $width $height \
+        $core_area [expr {100 * $utilization}]]
+}
+
 puts [format "Outline: cells %.1f um2, scan %.1f um2 (%d flops), taps %.1f um2 (%d), macros %.1f um2" \
     $cell_area $scan_area $flops [expr {$taps * $tap_area}] $taps $macro_area]
 puts [format "Outline: core %.3f x %.3f um, %.1f%% utilization" $width $height \

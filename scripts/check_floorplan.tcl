@@ -1,7 +1,7 @@
 # Checks a placed chan and its flow settings against the floorplan and scan plan
 
 # CHECK_DESIGN is a .odb, or a .def read over the LEFs in CHECK_LEFS;
-# CHECK_SETTINGS is the flow's config.mk.
+# CHECK_SETTINGS lists the flow's settings files, the grade's own last.
 set utilization_range {0.50 0.62}
 set density_limit 0.65
 set density_bin 20.0
@@ -35,13 +35,15 @@ if {[file extension $design] eq ".odb"} {
     read_def $design
 }
 set settings {}
-set file [open $::env(CHECK_SETTINGS)]
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach settings_file $::env(CHECK_SETTINGS) {
+    set file [open $settings_file]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $file
 }
-close $file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

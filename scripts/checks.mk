@@ -5,7 +5,7 @@
 
 include tools/simulation_checks.mk
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(GRADE_SUFFIX)
 CHECK_CASES_DIR := $(CHECKS_DIR)/cases
 
 CLOCK_DESIGN ?= $(RESULTS)/4_cts.odb
@@ -27,12 +27,12 @@ corner_libs = $(foreach flavour,LVT RVT SLVT,\
 	$(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz) \
 	$(foreach master,$(CHECK_SRAMS),$(CHECK_LIB_DIR)/$(master).lib)
 timing_session = PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DESIGN=$(2) TIMING_CORNER=$(1) TIMING_LIBS="$(call corner_libs,$(1))" \
-	TIMING_LEFS="$(PLATFORM_LEFS)" TIMING_SPEF=$(CLOCK_SPEF_$(1))
+	TIMING_LEFS="$(PLATFORM_LEFS)" TIMING_SPEF=$(CLOCK_SPEF_$(1)) TIMING_SDC=$(FUNC_SDC)
 
 CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 SRAM_MODELS := $(foreach master,$(CHECK_SRAMS),models/$(master).v)
 
-.PHONY: checks worst-paths clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim checks-cases
+.PHONY: checks worst-paths slack-histogram clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim checks-cases
 
 checks: clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim
 
@@ -57,10 +57,18 @@ worst-paths: $(CLOCK_DESIGN)
 	mkdir -p $(CHECKS_DIR)/paths
 	@status=0; \
 	$(foreach corner,SS FF,$(foreach mode,func shift,$(call timing_session,$(corner),$<) \
-		TIMING_SDC=constraints/chan_$(mode).sdc $(LAYOUT) scripts/worst_paths.tcl \
+		TIMING_SDC=constraints/$(GRADE)_$(mode).sdc $(LAYOUT) scripts/worst_paths.tcl \
 		> $(CHECKS_DIR)/paths/$(mode)_$(corner).txt 2>&1 || status=1; \
 		grep '^WORST\|^RISK\|^FAIL' $(CHECKS_DIR)/paths/$(mode)_$(corner).txt;)) \
 	exit $$status
+
+# Setup slack of the endpoints by path class at SS, for the run records; a
+# placed design is timed on ideal clocks
+HISTOGRAM_DESIGN ?= $(RESULTS)/4_cts.odb
+slack-histogram: $(HISTOGRAM_DESIGN)
+	mkdir -p $(CHECKS_DIR)/paths
+	$(call timing_session,SS,$<) TIMING_IDEAL=$(if $(findstring 3_place,$<),1,0) \
+		$(LAYOUT) scripts/slack_histogram.tcl 2>&1 | tee $(CHECKS_DIR)/paths/histogram_$(basename $(notdir $<)).txt
 
 # SLVT share of the standard cells
 slvt-share: $(SLVT_DESIGN)

@@ -230,8 +230,16 @@ close $top
 
 read_verilog $dir/readback_top.v
 link_design readback_top
-create_clock -name clk_core -period 941.176 [get_ports clk_core]
-create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
+# The port clocks' periods, from the hand-off SDC of the functional mode
+set handle [open $::env(READBACK_CLOCKS_SDC)]
+set written [read $handle]
+close $handle
+foreach clock {clk_core clk_cfg} {
+    if {![regexp "create_clock -name $clock -period (\\S+)" $written -> period]} {
+        fail "no period of $clock in $::env(READBACK_CLOCKS_SDC)"
+    }
+    create_clock -name $clock -period $period [get_ports $clock]
+}
 set_load 4 [all_outputs]
 set_propagated_clock [all_clocks]
 report_arcs model $arcs

@@ -25,7 +25,8 @@ if {[file extension $design] eq ".odb"} {
     read_def $design
 }
 
-set ::clock_tree_built 1
+# TIMING_IDEAL set to 1 reads a design before its clock tree on ideal clocks.
+set ::clock_tree_built [expr {!([info exists ::env(TIMING_IDEAL)] && $::env(TIMING_IDEAL))}]
 read_sdc [expr {[info exists ::env(TIMING_SDC)] ? $::env(TIMING_SDC) : "constraints/chan_func.sdc"}]
 
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -23,7 +23,7 @@ foreach {check delay} {setup max hold min} {
 
 # Two paths that the specification names as risks, in the functional mode:
 # the weight table's read into its flops, and the phase accumulator's loop
-if {$mode eq "chan_func"} {
+if {[string match *_func $mode]} {
     set table [get_cells -quiet -hierarchical *u_weight*u_table*u_macro]
     set phase [get_cells -quiet -hierarchical {*u_weight*u_ramp*phase[*]*}]
     if {![llength $table] || ![llength $phase]} {
