@@ -6,7 +6,7 @@
 # low. The checker refuses paths through links and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level down.
 
-EQUIV_DIR := build/equiv
+EQUIV_DIR := build/equiv$(GRADE_SUFFIX)
 EQUIV_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 EQUIV_LIBS := $(foreach flavour,LVT RVT SLVT,\
 	$(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \

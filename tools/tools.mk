@@ -16,7 +16,7 @@ synthesize = PLATFORM_DIR=$(PLATFORM_DIR) $(PINNED) $(SYNTH_TOOL) tools/synth.tc
 
 # OpenROAD-flow-scripts with the layout tool in place of openroad
 ORFS := $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=build/flow NUM_CORES=$(THREADS) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=build/flow NUM_CORES=$(THREADS) \
 	OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL))
 
 # Repair hook of the timing ECO, in the layout tool's own command
