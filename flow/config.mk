@@ -31,8 +31,11 @@ export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/pdn.tcl
-# Core M5 and M6 strap pitch: at 2.7 um the worst drop was 6.6 mV of 7 (run 14)
+# Strap pitches: M5 and M6 over the core, M5 over each SRAM, and the M7
+# supply pins. The worst drop was 6.6 mV of 7 at these (run 14).
 export PDN_STRAP_PITCH = 2.7
+export PDN_SRAM_STRAP_PITCH = 1.08
+export PDN_PIN_STRAP_PITCH = 5.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -16,6 +16,7 @@ export CORE_SIZE = 225.99 150.66
 export PDN_STRAP_PITCH = 2.16
 
 # Clock tree and the repairs behind it
+export REPAIR_MODE_PIN_TREES = 1
 export FUNC_SDC_FILE = constraints/chan_1188_func.sdc
 export SHIFT_SDC_FILE = constraints/chan_1188_shift.sdc
 

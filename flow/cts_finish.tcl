@@ -271,6 +271,15 @@ estimate_parasitics -placement
 set_dont_use $::barred_cells
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# The repairs take scan_en and test_mode for the constants that case analysis
+# makes them in each mode, so they may size the buffers of those trees down;
+# the grade's hold repair took one that drives 19 scan enables over 60 um from
+# INVx4 to INVx2, 53 ps over the slew limit after routing. A grade that sets
+# REPAIR_MODE_PIN_TREES repairs those trees again here.
+if {[info exists ::env(REPAIR_MODE_PIN_TREES)] && $::env(REPAIR_MODE_PIN_TREES)} {
+    repair_design -case_ports
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
