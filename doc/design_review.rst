@@ -4,7 +4,8 @@ Design review
 Each finding of the plan's review is a failing case worked through the plan,
 and each row names the test or run that now covers it. The second table holds cases from
 a later reading of the plan and requirements, taken with the design as it
-stood. A bench run is named by its plusarg (``+test=NAME``).
+stood. The last table reviews the 1.1875 GHz grade against its budgets. A
+bench run is named by its plusarg (``+test=NAME``).
 
 .. list-table:: Findings of the plan review
    :header-rows: 1
@@ -268,3 +269,57 @@ stood. A bench run is named by its plusarg (``+test=NAME``).
      - The first block that uses the wrapped slope, normally b+2.
      - bench ``wraps`` (the model adjusts block b+2, and every beat is
        compared)
+
+.. list-table:: Review of the 1.1875 GHz grade
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The clock trees cannot close the divided-to-core crossings at
+       842.1 ps: scaled from the released layout, div4 to core setup is
+       −31.8 ps and div2 to core −17.1 ps. The divider, muxes and tree buffers
+       are already SLVT, and padding clk_core to pull the divided clocks
+       earlier takes three 14 ps pads past its 350 ps cap.
+     - serious
+     - The crossings are closed on their data paths, with at most one pad on
+       clk_core; a capture in clk_core qualified by the divider phase is the
+       RTL fallback. Synthesized for the grade's period, the layout keeps over
+       100 ps on both crossings at SS, so neither the pad nor the fallback was
+       needed.
+     - six clock-pair script at SS and FF and the insertion-delay script, runs
+       15 and 18 and the release run (runs/r15_grade_first_layouts.rst,
+       runs/r19_release_1_2.rst)
+   * - G2
+     - Pulling the divided clocks earlier helps core-to-divided hold but costs
+       about 8.5 ps of divided-to-core hold at FF per pad, where the released
+       layout had 30.1 ps and an earlier one 12.1 ps.
+     - minor
+     - Divided-to-core hold at FF bounds any clock change. The grade makes
+       none beyond the released clock script's own matching.
+     - six clock-pair script at FF (17.2 ps div4 to core in run 15)
+   * - G3
+     - Port budgets scaled by 17/19 gave away 79, 45 and 198 ps of the
+       neighbours' allowance on west, div_sync and east, since their
+       clock-to-output and the SoC's wires do not scale.
+     - minor
+     - The released budgets in nanoseconds stand in the grade's limits.
+     - sign-off sdc and slack of the grade at the locked budgets
+   * - G4
+     - At 19/17 of the switching power both rails reach or pass 7 mV (7.37 mV
+       VSS, 6.91 mV VDD), and the current per rail grows from about 203 to
+       227 mA.
+     - minor
+     - Denser core M5 and M6 straps (2.16 µm) and twice the M5 straps over
+       each SRAM; the integration notes give the grade's current per rail.
+     - sign-off ir of runs 15 to 18 and the release run; doc/integration.rst
+   * - G5
+     - The limits' comment called 19/16 GHz the next PLL step, which is
+       18/16 GHz.
+     - minor
+     - Comment corrected before the limits were locked.
+     - none needed

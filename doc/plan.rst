@@ -729,3 +729,108 @@ therefore has these straps:
 The power straps take about 12% of M5's tracks outside the SRAMs, 25% of M6's
 and 22% of M7's. At 5.4 µm (run 06) a row that ended beside an SRAM
 could reach 4 µm past its last strap, and a clock buffer there dropped 7.8 mV.
+
+Faster grade (1.1875 GHz)
+-------------------------
+
+A variant of the SoC runs the PLL at 19 steps of 62.5 MHz. For it the block
+has a second grade, ``chan_1188``, with clk_core at 1.1875 GHz. It is the same
+RTL, the same 18 SRAMs, the same outline (230.31 × 154.98 µm) and the same
+pins, so that it drops into the released block's place. It has its own
+constraints, synthesis, placement, clock trees, power grid and routing, its
+own sign-off configuration (signoff/chan_1188.toml) and its own hand-off
+views. The released grade ``chan`` builds as released.
+
+.. list-table:: Clocks and budgets of the two grades
+   :header-rows: 1
+
+   * - Item
+     - ``chan``
+     - ``chan_1188``
+   * - clk_core, clk_div2, clk_div4
+     - 941.176, 1,882.353, 3,764.706 ps
+     - 842.105, 1,684.211, 3,368.421 ps
+   * - Setup uncertainty (core, div2, div4, cfg)
+     - 30, 50, 100, 150 ps
+     - the same
+   * - West input, east output, div_sync input
+     - 750, 1,880, 425 ps
+     - the same
+   * - Register port, both ways
+     - 2,500 ps
+     - the same
+   * - Scan ends in ``func`` (a quarter of clk_core)
+     - 235 ps
+     - 211 ps
+   * - Insertion and skew caps
+     - 350 / 420 ps, 80 ps
+     - the same
+   * - SRAM power for the drop
+     - 1.5 mW each
+     - 1.68 mW each
+   * - IR drop, SLVT share, layers
+     - 1% per rail, 35%, M1 to M7
+     - the same
+
+Uncertainty stays in picoseconds because the PLL's jitter does not shrink with
+the period. The port budgets stay in nanoseconds because the neighbours'
+clock-to-output and the SoC's wires do not get faster with the clock, and the
+block keeps ample slack on them. The SRAMs' share of the drop grows with their
+access rate, 19/17.
+
+The grade's constraints are the released files read after
+constraints/chan_1188.sdc, which sets clk_core's period. The divided clocks
+follow it as generated clocks. Each exception was read again at 842.1 ps. The
+clk_cfg crossings and the asynchronous resets are bounded to one clk_core
+period, which is still what the synchronizers and the held words need. A
+request or reset edge that reaches its synchronizer within one core period is
+taken at the next edge or the one after, and the held address, data and read
+words are stable from the request until the acknowledge and are taken only
+after the request or done level has passed its two-flop synchronizer. The
+hold false paths on those crossings keep their reason. The case analysis of each mode is unchanged.
+
+At SS a clk_core stage now has about 610 ps of logic: 842 ps, less 30 ps of
+uncertainty, about 80 ps of scan flop clock-to-output and setup, about 30 ps
+of 5% derate on the data path and 30 ps on the clock paths, and about 60 ps of
+wire. The pipeline was cut for about 700 ps. Run 14's layout timed at the new
+period shows what that costs: 1,044 endpoints miss, worst −78.5 ps, in the
+FFT and IFFT twiddle products, the weighting and the register port. The grade
+is therefore synthesized for its own period, which maps the same RTL with
+2.9% more cells (63,013) and 1.9% more cell area. Its first placed design,
+after the clock tree, has no endpoint under 0 at SS and a worst slack of
+20 ps (runs/r15_grade_first_layouts.rst). That histogram sizes the SLVT share
+of data cells at zero, so the grade keeps SLVT in the clock trees alone, as
+the released grade does.
+
+A divided-to-core path has one core period less the divided clock's lag at
+the crossing registers (up to 55 ps at SS for clk_div4), which leaves about
+560 ps of logic and wire. The crossings' logic is one or two gates, and they
+keep over 100 ps of setup at SS. The clock trees are built and matched as in
+the released grade, and divided-to-core hold at FF remains the bound on any
+change to them.
+
+The grade's layout fills 55.4% of the released core after placement, against
+54.8%, and every 20 µm region stays under 65%.
+
+Power is about 19/17 of the released grade's: 158 mW at the sustained workload,
+or about 226 mA per rail at 0.7 V. With the released grid that would drop
+about 7.4 mV on VSS. The grade's grid differs in two places:
+
+.. list-table:: Straps that differ in the grade
+   :header-rows: 1
+
+   * - Layer
+     - ``chan``
+     - ``chan_1188``
+   * - M5 and M6 over the standard cells
+     - 2.7 µm pitch
+     - 2.16 µm pitch
+   * - M5 over each SRAM
+     - 1.08 µm pitch
+     - 0.54 µm pitch
+
+The worst drops sit at the 64x64 register files, about 2.5 mV above the cells
+beside them, where the current leaves the macro's M4 bars for the M6 straps, so
+the SRAMs' own straps double. M7 keeps its released pitch: a 4 µm pitch
+lowered VSS but raised the drop at the north edge, where the nearest VDD feed
+row lies 17 µm away (run 17).
