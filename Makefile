@@ -37,6 +37,7 @@ ROUTE_SCRIPTS := $(FLOW_SETTINGS) flow/grt_prepare.tcl flow/grt_finish.tcl flow/
 ECO_SCRIPTS := $(FLOW_SETTINGS) flow/eco.tcl flow/modes.tcl $(ECO_REPAIR_TCL)
 FINAL_SCRIPTS := $(FLOW_SETTINGS)
 HANDOFF_DIR := $(FLOW_DIR)/handoff$(GRADE_SUFFIX)
+CHECKS_DIR := build/checks$(GRADE_SUFFIX)
 IMAGES_DIR := $(FLOW_DIR)/images$(GRADE_SUFFIX)
 CORNER_LIBS_slow = $(foreach flavour,LVT RVT SLVT,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
@@ -152,7 +153,7 @@ handoff: $(HANDOFF_DIR)/chan_slow.lib $(HANDOFF_DIR)/chan_fast.lib $(HANDOFF_DIR
 	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/chan.spef
 
 # Scan chain lengths of the routed netlist
-$(HANDOFF_DIR)/scan_chains.txt: build/checks/netlist/6_final.v scripts/scan_chains.tcl
+$(HANDOFF_DIR)/scan_chains.txt: $(CHECKS_DIR)/netlist/6_final.v scripts/scan_chains.tcl
 	mkdir -p $(@D)
 	tclsh scripts/scan_chains.tcl $< $(HANDOFF_DIR)/scan_chains.svh > $@
 

@@ -1,11 +1,11 @@
 # Checks of chan that the sign-off command does not make
 #
-# Included by the Makefile after tools/tools.mk. Each layout or netlist that a
-# check reads is a variable, so that a later stage of the flow can take its place.
+# Included by the Makefile, which sets CHECKS_DIR, after tools/tools.mk. Each
+# layout or netlist that a check reads is a variable, so that a later stage of
+# the flow can take its place.
 
 include tools/simulation_checks.mk
 
-CHECKS_DIR := build/checks$(GRADE_SUFFIX)
 CHECK_CASES_DIR := $(CHECKS_DIR)/cases
 
 CLOCK_DESIGN ?= $(RESULTS)/4_cts.odb
