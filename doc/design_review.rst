@@ -301,7 +301,8 @@ bench run is named by its plusarg (``+test=NAME``).
      - minor
      - Divided-to-core hold at FF bounds any clock change. The grade makes
        none beyond the released clock script's own matching.
-     - six clock-pair script at FF (17.2 ps div4 to core in run 15)
+     - six clock-pair script at FF: divided-to-core hold 43.0 ps (div4) and
+       52.2 ps (div2) in the release run, 17.2 ps (div4) in run 15
    * - G3
      - Port budgets scaled by 17/19 gave away 79, 45 and 198 ps of the
        neighbours' allowance on west, div_sync and east, since their

@@ -174,6 +174,64 @@ wraps of the timing delay, for symbol rates within ±1,000 ppm of
 N_c × 531.25 MHz / 2,048. A carrier without its guard group still works, and
 each symbol that it loses is counted in ``LOST`` and flagged in ``STATUS``.
 
+The 1.1875 GHz grade
+--------------------
+
+The SoC's variant with the PLL at 19 steps of 62.5 MHz takes the grade
+``chan_1188``: clk_core at 842.105 ps, clk_div2 at 1,684.211 ps and clk_div4
+at 3,368.421 ps, with clk_cfg and scan_clk unchanged. It has the released
+outline, pins, layers and port budgets in nanoseconds, so it drops into the
+same place, and everything above holds for it but the figures below. Its views
+are built by ``make handoff GRADE=chan_1188`` under
+``build/flow/handoff_1188/``, with the same file names and the SDC files
+``chan_1188_func.sdc`` and ``chan_1188_shift.sdc``. The Liberty models'
+library names are ``chan_1188_slow`` and ``chan_1188_fast``, and the read-back
+puts every port arc within 0.3 ps of the flat timing at SS and FF (run 19,
+runs/r19_release_1_2.rst).
+
+.. list-table:: Clock arrival at the port registers of the grade (ps, derates off)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Registers
+     - Mean at SS
+     - Mean at FF
+   * - west
+     - clk_div2
+     - 34
+     - 281.3
+     - 166.8
+   * - east
+     - clk_div4
+     - 70
+     - 315.6
+     - 188.3
+   * - register port in
+     - clk_cfg
+     - 44
+     - 80.8
+     - 50.4
+   * - register port out
+     - clk_cfg
+     - 33
+     - 80.6
+     - 50.4
+   * - ``div_sync``
+     - clk_core
+     - 1
+     - 293.0
+     - 176.9
+
+The grade draws 158.4 mW at the sustained workload, of which the SRAMs'
+Liberty views give 122.2 mW, so each rail carries about 226 mA at 0.7 V
+against about 203 mA for the released grade. The SoC's own share of the drop
+must allow for that current. The block's grid keeps the M7 supply straps of
+0.544 µm every 5 µm and the 30 µm feed assumption; its M5 and M6 straps stand
+at 2.16 µm over the cells and its M5 straps at 0.54 µm over the SRAMs. With
+feed points at the M8 crossings sign-off measured 5.82 mV on VDD and 5.93 mV
+on VSS. The scan chains have the released lengths.
+
 Estimates
 ---------
 

@@ -803,17 +803,18 @@ of data cells at zero, so the grade keeps SLVT in the clock trees alone, as
 the released grade does.
 
 A divided-to-core path has one core period less the divided clock's lag at
-the crossing registers (up to 55 ps at SS for clk_div4), which leaves about
-560 ps of logic and wire. The crossings' logic is one or two gates, and they
-keep over 100 ps of setup at SS. The clock trees are built and matched as in
-the released grade, and divided-to-core hold at FF remains the bound on any
-change to them.
+the crossing registers (up to 31 ps at SS for clk_div4 in the release run, 55 ps
+in run 15), which leaves about 600 ps of logic and wire. The worst of them keep
+114 ps (clk_div2) and 124 ps (clk_div4) of setup at SS in the release run. The
+clock trees are built and matched as in the released grade, and
+divided-to-core hold at FF remains the bound on any change to them.
 
-The grade's layout fills 55.4% of the released core after placement, against
-54.8%, and every 20 µm region stays under 65%.
+The grade's layout fills 55.3% of the released core after placement, against
+54.8%, and every 20 µm region stays under 65% (release run,
+runs/r19_release_1_2.rst).
 
-Power is about 19/17 of the released grade's: 158 mW at the sustained workload,
-or about 226 mA per rail at 0.7 V. With the released grid that would drop
+Power is about 19/17 of the released grade's: 158.4 mW at the sustained
+workload in the release run, or about 226 mA per rail at 0.7 V. With the released grid that would drop
 about 7.4 mV on VSS. The grade's grid differs in two places:
 
 .. list-table:: Straps that differ in the grade

@@ -18,6 +18,12 @@ r11_release                sign-off, IR VDD    +47.7      0         +6.7 FF     
 r12_release                SIGNOFF PASS        +57.8      0         +5.5 FF     0         0    11,439 µm² of cells
 r13_release (run 13)       SIGNOFF PASS        +57.8      0         +5.5 FF     0         0    11,439 µm² of cells
 r13_release (run 14)       SIGNOFF PASS        +57.8      0         +5.5 FF     0         0    11,439 µm² of cells
+r15 (run 15, chan_1188)    sign-off, 1 failed  +46.4      0         +6.1 FF     7         0    11,718 µm² of cells
+r15 (run 16, chan_1188)    ir, slack, limits   +45.1      0         +3.2 FF     3         0    not measured
+r15 (run 17, chan_1188)    ir failed           +42.2      0         +8.6 FF     3         0    not measured
+r19 (run 18, chan_1188)    SIGNOFF PASS        +45.1      0         +3.2 FF     3         0    11,658 µm² of cells
+r19 (run 19, chan)         SIGNOFF PASS        +57.8      0         +5.5 FF     3         0    11,439 µm² of cells
+r19 (run 19, chan_1188)    SIGNOFF PASS        +45.1      0         +3.2 FF     3         0    11,658 µm² of cells
 =========================  ==================  =========  ========  ==========  ========  ===  ===================
 
-WNS and hold of r03 are the flow's own at global route; from r04 on they are sign-off's (setup at SS, hold at FF). Each run has its record beside this table.
+WNS and hold of r03 are the flow's own at global route; from r04 on they are sign-off's (setup at SS, hold at FF). From run 15 on, the overflow is the global router's last count in tracks, which run 14's layout also has (3 tracks); detailed routing then left no violation. Each run has its record beside this table.

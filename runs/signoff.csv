@@ -13,3 +13,17 @@ chan,setup_slack_ns,0.057767
 chan,synth_cells,61206
 chan,timed_endpoints,63498
 chan,wire_length_um,386737
+chan_1188,bench_block_cycles,1024
+chan_1188,cell_area_um2,11657.8
+chan_1188,core_area_um2,34047.7
+chan_1188,die_area_um2,35693.4
+chan_1188,excepted_endpoints,182
+chan_1188,exceptions,10
+chan_1188,hold_slack_ns,0.003184
+chan_1188,max_delays_ns,0.842105
+chan_1188,period_ns,0.842105
+chan_1188,power_mw,158.409
+chan_1188,setup_slack_ns,0.045099
+chan_1188,synth_cells,63013
+chan_1188,timed_endpoints,63504
+chan_1188,wire_length_um,389664
