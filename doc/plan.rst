@@ -794,7 +794,7 @@ uncertainty, about 80 ps of scan flop clock-to-output and setup, about 30 ps
 of 5% derate on the data path and 30 ps on the clock paths, and about 60 ps of
 wire. The pipeline was cut for about 700 ps. Run 14's layout timed at the new
 period shows what that costs: 1,044 endpoints miss, worst −78.5 ps, in the
-FFT and IFFT twiddle products, the weighting and the register port. The grade
+FFT, the IFFT, the weighting and the register port. The grade
 is therefore synthesized for its own period, which maps the same RTL with
 2.9% more cells (63,013) and 1.9% more cell area. Its first placed design,
 after the clock tree, has no endpoint under 0 at SS and a worst slack of
