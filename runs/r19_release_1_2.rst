@@ -117,4 +117,5 @@ CI
 the bench, coverage and mutants once, then for each grade the flow through
 placement, the floorplan check and its refusals, early sign-off and the
 equivalence of the placed netlist with the RTL (both proved). An earlier CI
-run on de0fc16 took 18 minutes in the same conditions.
+run on de0fc16 took 18 minutes in the same conditions, and one on 59b119a,
+alone on the machine with the default 8 threads, 17 minutes.
