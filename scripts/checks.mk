@@ -32,7 +32,7 @@ timing_session = PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DESIGN=$(2) TIMING_CORNER=$
 CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 SRAM_MODELS := $(foreach master,$(CHECK_SRAMS),models/$(master).v)
 
-.PHONY: checks worst-paths slack-histogram clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim checks-cases
+.PHONY: checks worst-paths hold-margins spef-compare slack-histogram clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim checks-cases
 
 checks: clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim
 
@@ -69,6 +69,21 @@ slack-histogram: $(HISTOGRAM_DESIGN)
 	mkdir -p $(CHECKS_DIR)/paths
 	$(call timing_session,SS,$<) TIMING_IDEAL=$(if $(findstring 3_place,$<),1,0) \
 		$(LAYOUT) scripts/slack_histogram.tcl 2>&1 | tee $(CHECKS_DIR)/paths/histogram_$(basename $(notdir $<)).txt
+
+# Hold endpoints under the margins at FF in both modes, for the run records,
+# on CLOCK_DESIGN with CLOCK_SPEF_FF
+hold-margins: $(CLOCK_DESIGN)
+	mkdir -p $(CHECKS_DIR)/paths
+	@status=0; \
+	$(foreach mode,func shift,$(call timing_session,FF,$<) TIMING_SDC=constraints/$(GRADE)_$(mode).sdc \
+		$(LAYOUT) scripts/hold_margins.tcl > $(CHECKS_DIR)/paths/hold_margins_$(mode)_FF.txt 2>&1 || status=1; \
+		grep '^HOLD\|^FAIL' $(CHECKS_DIR)/paths/hold_margins_$(mode)_FF.txt;) \
+	exit $$status
+
+# Wire parasitics of two extractions of one layout (SPEF_A, SPEF_B), for the
+# run records
+spef-compare:
+	$(PYTHON_EXE) scripts/spef_compare.py $(SPEF_A) $(SPEF_B) $(SPEF_NETS)
 
 # SLVT share of the standard cells
 slvt-share: $(SLVT_DESIGN)
