@@ -43,7 +43,16 @@ carried the derates on their input checks, which asked 4 to 23 ps more setup
 and hold than the flat timing; the clock-to-output arcs were written without
 them. ``make handoff-readback`` compares every port arc of the model with the
 flat layout's at SS and FF and fails beyond 2 ps. In the release run they agree
-within 0.3 ps (run 14, runs/r13_release.rst).
+within 0.3 ps (run 14, runs/r13_release.rst). Each model is written in a
+session of its own, with only its corner's libraries loaded, so that the fast
+model takes no delay of the slow corner.
+
+Hold at FF leaves the block little margin. Sign-off reads the worst hold at FF
+as 5.5 ps in shift, at the head of a scan chain against the scan_in budget, and
+6.1 ps in func (runs 14 and 20); the grade's figures are 3.2 and 9.4 ps. The
+block's layout was repaired on an extraction that reads these ends a few ps
+better than sign-off's (runs/r20_signoff_again.rst), so a top that times the
+block flat with its own extraction should judge these ends again at FF.
 
 Outline, pins and layers
 ------------------------

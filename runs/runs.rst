@@ -24,6 +24,8 @@ r15 (run 17, chan_1188)    ir failed           +42.2      0         +8.6 FF     
 r19 (run 18, chan_1188)    SIGNOFF PASS        +45.1      0         +3.2 FF     3         0    11,658 µm² of cells
 r19 (run 19, chan)         SIGNOFF PASS        +57.8      0         +5.5 FF     3         0    11,439 µm² of cells
 r19 (run 19, chan_1188)    SIGNOFF PASS        +45.1      0         +3.2 FF     3         0    11,658 µm² of cells
+r20 (run 20, chan)         SIGNOFF PASS        +57.8      0         +5.5 FF     3         0    11,439 µm² of cells
+r20 (run 20, chan_1188)    SIGNOFF PASS        +45.1      0         +3.2 FF     3         0    11,658 µm² of cells
 =========================  ==================  =========  ========  ==========  ========  ===  ===================
 
 WNS and hold of r03 are the flow's own at global route; from r04 on they are sign-off's (setup at SS, hold at FF). From run 15 on, the overflow is the global router's last count in tracks, which run 14's layout also has (3 tracks); detailed routing then left no violation. Each run has its record beside this table.

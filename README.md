@@ -22,8 +22,12 @@ CPUS=0-6 THREADS=7` from a clean checkout of commit d9590b2 with an empty
 HOME, which built both grades to GDS, the timing ECO included, and ended in
 **SIGNOFF PASS** for each, wrote both sets of hand-off views and read them
 back, and passed every one of the project's own checks for both. Later commits
-change only the documents and run records. The `chan` grade rebuilt run 14's
-layout to the last byte of its DEF, and its recorded figures did not move.
+change only the documents, run records and two measurement scripts. The
+`chan` grade rebuilt run 14's layout to the last byte of its DEF, and its
+recorded figures did not move. Run 20 (runs/r20_signoff_again.rst) repeated
+`make signoff` on commit 0070d6c, with an empty build folder and the sign-off
+command as now installed (1.6d): both grades again ended in SIGNOFF PASS with
+run 19's figures.
 
 Changes since release 1.1:
 
@@ -95,8 +99,15 @@ checks, each of which is seen to refuse a bad input (`make checks-cases`).
 
 Open or weak:
 
-- The grade's hold margin at FF is 3.2 ps in shift, 2.3 ps less than the
-  released block's; sign-off judges it with the flow's 10 ps ECO margin.
+- The grade's hold margin at FF is 3.2 ps in shift, at the head of chain 2,
+  2.3 ps less than the released block's. The ECO aims at 10 ps in the flow's
+  view, which reads hold better than sign-off: the layout tool's extraction
+  puts 8.9% more capacitance on the median net and 28.6% more on the clock
+  nets (2.9 ps of the gap at that end), and its session reads the port
+  budget's reference register 3.5 ps later (run 20). A larger margin would
+  pad a wall of over a thousand ends between 10 and 15 ps; on the released
+  block a 15 ps margin bought 2.7 ps for 965 buffers (run 10), so neither
+  grade takes it.
 - The IR drop leaves 0.41 mV of the 7 mV share on VSS and 0.82 mV on VDD in
   `chan`, and about 1.1 mV on each rail in `chan_1188`.
 - Four mutants survive (the bars are met); runs/r11_release.rst gives for each
@@ -106,8 +117,10 @@ Open or weak:
   not the 1.5 mW that the requirements assume, and the grids were sized for it.
 - The loop tracks ±1,000 ppm once locked, at the signal level and gains of the
   bench's `wraps` run; a cold start at that offset slips for about 40 blocks.
-- The own clock checks at FF read the flow's one SPEF (sign-off too uses one
-  set of RC rules for both corners).
+- The own clock checks read the flow's one SPEF at SS and FF (sign-off too
+  uses one set of RC rules for both corners), whose wires carry more
+  capacitance than sign-off's extraction of the same layout (run 20): their
+  insertion delays lean long, and their hold figures at FF a few ps high.
 - DRC, LVS and the netlist-to-RTL equivalence leave out what the targets table
   says beside them.
 - The review faults are planted by the released configuration only, since the
@@ -127,6 +140,7 @@ simulation and equivalence tools named in tools/README.rst.
 | `make place GRADE=chan_1188` | synthesis, floorplan and placement of one grade (`chan` by default) |
 | `make eco GRADE=...` | routing, then the timing ECO on the routed database |
 | `make signoff` | both grades to GDS, the whole sign-off, the hand-off views read back, and the project's own checks |
+| `make hold-margins`, `make spef-compare` | measurements for the run records: hold endpoints under each margin at FF, and two extractions' parasitics side by side |
 | `make handoff GRADE=...` | the hand-off views under `build/flow/handoff/` or `build/flow/handoff_1188/` (doc/integration.rst lists them) |
 
 Build output goes to `build/`.
