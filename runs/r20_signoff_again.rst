@@ -1,5 +1,5 @@
 Run 20: both grades signed off again, and where the flow's hold figure parts from sign-off's
-==========================================================================================
+============================================================================================
 
 Run 20 repeated the release run on the sign-off command as installed on this
 machine (version 1.6d), whose notes on closing a block were corrected after
