@@ -242,7 +242,23 @@ include scripts/checks.mk
 # so these run once, in the released configuration.
 .PHONY: ci ci-function ci-layout ci-layout-grade
 
-ci: ci-function ci-layout
+# On a machine of 15 cores or more the two halves run side by side on cores of
+# their own, the layout at the default thread count; elsewhere one after the
+# other. Either way the target fails if either half fails.
+CI_SPLIT := $(shell test $$(nproc) -ge 15 && echo yes)
+
+ci:
+ifeq ($(CI_SPLIT),yes)
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory ci-function CPUS=0-6 THREADS=7 > build/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout CPUS=7-14 || status=1; \
+	wait $$function || status=1; \
+	cat build/ci-function.log; \
+	exit $$status
+else
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory ci-layout
+endif
 
 ci-function:
 	$(PINNED) signoff run signoff/chan.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
