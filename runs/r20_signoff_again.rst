@@ -116,3 +116,15 @@ Run 10 (runs/r10_full_size_and_eco.rst) aimed the released block's ECO at
 15 ps: 965 buffers raised sign-off's hold from 5.1 to 7.8 ps. Both grades
 therefore keep the 10 ps margin; the grade's 3.2 ps at FF stays listed in the
 README as its weakest figure, with these causes.
+
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME passed on commit 3a56e3b in
+32 minutes, beside run 20's last hour, and on commit 301f0c3 alone on the
+machine in 29 minutes, of which the bench, coverage and mutants took 15 before
+the layout half began. Commit 25bd594 runs the two halves side by side on
+cores of their own on a machine of 15 cores or more (the bench half on cores 0
+to 6 at 7 threads, the layout half on cores 7 to 14 at the default 8); CI on
+a clean clone of it passed in 17 minutes. With a sign-off command that fails,
+``make ci`` failed (exit 2) although the layout half had nothing to do.

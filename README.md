@@ -136,7 +136,7 @@ simulation and equivalence tools named in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: bench, coverage and mutants on the RTL, and for each grade the flow through placement, equivalence, early sign-off and the floorplan check |
+| `make ci` | the landing test: bench, coverage and mutants on the RTL, and for each grade the flow through placement, equivalence, early sign-off and the floorplan check (the two halves side by side on a machine of 15 cores or more) |
 | `make place GRADE=chan_1188` | synthesis, floorplan and placement of one grade (`chan` by default) |
 | `make eco GRADE=...` | routing, then the timing ECO on the routed database |
 | `make signoff` | both grades to GDS, the whole sign-off, the hand-off views read back, and the project's own checks |
