@@ -4,9 +4,10 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 
 # Grades: chan is the released block at 1.0625 GHz, chan_1188 the 1.1875 GHz
-# grade. Each has its own constraints, flow settings, build folders and
-# sign-off configuration; the targets below build the one named by GRADE.
-GRADES := chan chan_1188
+# grade and chan_lp the low-power configuration at 1.0625 GHz. Each has its own
+# constraints, flow settings, build folders and sign-off configuration; the
+# targets below build the one named by GRADE.
+GRADES := chan chan_1188 chan_lp
 GRADE ?= chan
 GRADE_SUFFIX := $(patsubst chan%,%,$(GRADE))
 FLOW_VARIANT := $(if $(GRADE_SUFFIX),$(patsubst _%,%,$(GRADE_SUFFIX)),base)
@@ -26,9 +27,13 @@ RESULTS := $(FLOW_DIR)/results/asap7/chan/$(FLOW_VARIANT)
 REPORTS := $(FLOW_DIR)/reports/asap7/chan/$(FLOW_VARIANT)
 STAMPS := $(FLOW_DIR)/$(if $(GRADE_SUFFIX),stamps$(GRADE_SUFFIX)/,)
 
-RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The low-power configuration's RTL is the released RTL with the patch in
+# eco/ applied, in a copy under build/ that its design file names.
+DESIGN_JSON := $(if $(filter chan_lp,$(GRADE)),designs/chan_lp.json,design.json)
+PATCHED_RTL := $(if $(filter chan_lp,$(GRADE)),build/rtl_lp/patched.sha256)
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES := $(sort constraints/chan_func.sdc constraints/chan_shift.sdc constraints/chan_common.sdc \
-	$(FUNC_SDC) $(SHIFT_SDC) $(if $(GRADE_SUFFIX),constraints/$(GRADE).sdc))
+	$(FUNC_SDC) $(SHIFT_SDC) $(wildcard constraints/$(GRADE).sdc))
 FLOORPLAN_SCRIPTS := $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_SCRIPTS := $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/scan_enable.tcl flow/place_repair.tcl flow/timing_report.tcl
 CTS_SCRIPTS := $(FLOW_SETTINGS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/modes.tcl flow/timing_report.tcl
@@ -58,11 +63,25 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # hashes and is rewritten, and so dated anew, only when these differ.
 restamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
+# The patched RTL: the released files copied and the patch applied, again
+# whenever the patch or a released file changes
+.PHONY: patched-rtl
+patched-rtl: $(PATCHED_RTL)
+
+build/rtl_lp/inputs.sha256: FORCE
+	@$(call restamp,eco/chan_lp.patch $(wildcard rtl/*.sv))
+
+build/rtl_lp/patched.sha256: build/rtl_lp/inputs.sha256
+	rm -rf build/rtl_lp/rtl
+	cp -r rtl build/rtl_lp/rtl
+	patch -p1 -s -f --no-backup-if-mismatch -d build/rtl_lp < eco/chan_lp.patch
+	cd build/rtl_lp && sha256sum rtl/*.sv > patched.sha256
+
 # Synthesis
 synth: $(SYNTH_DIR)/chan.v
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
-	@$(call restamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
+$(SYNTH_DIR)/inputs.sha256: $(PATCHED_RTL) FORCE
+	@$(call restamp,$(sort design.json $(DESIGN_JSON)) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 
 $(SYNTH_DIR)/chan.v: $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
@@ -236,10 +255,11 @@ check-floorplan-cases:
 include tools/equiv.mk
 include scripts/checks.mk
 
-# Landing checks: the bench on the RTL with its coverage and mutants, and for
-# each grade the flow through placement with its checks and the placed
-# netlist's equivalence with the RTL. Both grades share the RTL and the bench,
-# so these run once, in the released configuration.
+# Landing checks: the bench on the RTL with its coverage and mutants, the
+# bench on the low-power configuration's patched RTL, and for each grade the
+# flow through placement with its checks and the placed netlist's equivalence
+# with its RTL. The released grades share the RTL, so its bench, coverage and
+# mutants run once, in the released configuration.
 .PHONY: ci ci-function ci-layout ci-layout-grade
 
 # On a machine of 15 cores or more the two halves run side by side on cores of
@@ -262,6 +282,8 @@ endif
 
 ci-function:
 	$(PINNED) signoff run signoff/chan.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+	$(MAKE) --no-print-directory GRADE=chan_lp patched-rtl
+	$(PINNED) signoff run signoff/chan_lp.toml --only design,bench -j $(THREADS) --out build/signoff/ci-function-lp
 
 ci-layout:
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) ci-layout-grade &&) true
@@ -283,9 +305,10 @@ signoff:
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) signoff-grade || status=1;) \
 	exit $$status
 
-signoff-grade: final images
+signoff-grade: final images $(PATCHED_RTL)
 	status=0; \
 	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
+	$(PYTHON) scripts/power_breakdown.py build/signoff/$(GRADE) | tee $(CHECKS_DIR)/power.txt || status=1; \
 	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	$(MAKE) --no-print-directory -k checks worst-paths checks-cases $(FINAL_CHECKS) || status=1; \
 	exit $$status

@@ -68,10 +68,13 @@ proc net_driver_xy {net} {
 # buffer of its own by its clock pins, fed from the net that drives the
 # nearest leaf buffer of its domain's tree, so that it is clocked like the
 # flops around it without loading their leaf. A clock pin of these SRAMs
-# loads 25 fF, hence the strong buffer.
-set leaves_of {}
+# loads 25 fF, hence the strong buffer. Where an SRAM clock pin has a clock
+# gate of its own (the low-power configuration), the gate stands where the
+# buffer would, fed in the same way, with nothing between it and the pin.
+set ::leaves_of {}
 set roots {}
 set sram_pins {}
+set gates {}
 foreach record $::clock_pins_off {
     lassign $record inst_name pin_name net_name place
     set root [$block findNet $net_name]
@@ -82,29 +85,22 @@ foreach record $::clock_pins_off {
     if {$place eq "root"} {
         $iterm connect $root
         dict set roots $net_name 1
+    } elseif {$place eq "gate"} {
+        lassign [lrange $record 4 5] macro_name macro_pin
+        lappend gates [list $iterm $net_name [[$block findInst $macro_name] findITerm $macro_pin]]
     } else {
         dict lappend sram_pins [list $inst_name $net_name] $iterm
     }
 }
 
-dict for {key iterms} $sram_pins {
-    lassign $key inst_name net_name
-    if {![dict exists $leaves_of $net_name]} {
-        set leaves {}
-        foreach entry [tree_nets [$block findNet $net_name]] {
-            lassign $entry net inversions drives_registers
-            if {$drives_registers && $inversions % 2 == 0} {
-                lappend leaves $net
-            }
-        }
-        dict set leaves_of $net_name $leaves
-    }
-    lassign [lrange [[lindex $iterms 0] getAvgXY] 1 2] x y
-
-    # The buffer stands 3 um into the channel from the clock pins, and at
-    # least 4 um inside the core's north and south edges. At the row end beside
-    # the macro, by the north edge, one dropped 7.26 mV on VDD (run 11).
-    set macro_box [[[lindex $iterms 0] getInst] getBBox]
+# The point 3 um into the channel from an SRAM's clock pin, and at least 4 um
+# inside the core's north and south edges. At the row end beside the macro,
+# by the north edge, a buffer dropped 7.26 mV on VDD (run 11).
+proc channel_point {macro_iterm} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lrange [$macro_iterm getAvgXY] 1 2] x y
+    set macro_box [[$macro_iterm getInst] getBBox]
     set into [expr {round(3.0 * $dbu)}]
     if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
         set x [expr {$x - $into}]
@@ -114,9 +110,26 @@ dict for {key iterms} $sram_pins {
     set core_box [$block getCoreArea]
     set inside [expr {round(4.0 * $dbu)}]
     set y [expr {min(max($y, [$core_box yMin] + $inside), [$core_box yMax] - $inside)}]
+    list $x $y
+}
+
+# The net that drives the leaf buffer of the root net's tree nearest to the
+# point, with its distance, or the root net itself where the tree has no leaf
+proc nearest_feed {net_name x y} {
+    set block [ord::get_db_block]
+    if {![dict exists $::leaves_of $net_name]} {
+        set leaves {}
+        foreach entry [tree_nets [$block findNet $net_name]] {
+            lassign $entry net inversions drives_registers
+            if {$drives_registers && $inversions % 2 == 0} {
+                lappend leaves $net
+            }
+        }
+        dict set ::leaves_of $net_name $leaves
+    }
     set best ""
     set best_distance inf
-    foreach leaf [dict get $leaves_of $net_name] {
+    foreach leaf [dict get $::leaves_of $net_name] {
         lassign [net_driver_xy $leaf] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
@@ -128,6 +141,13 @@ dict for {key iterms} $sram_pins {
     if {$best ne ""} {
         set feed [[[[net_driver $best] getInst] findITerm A] getNet]
     }
+    list $feed $best_distance
+}
+
+dict for {key iterms} $sram_pins {
+    lassign $key inst_name net_name
+    lassign [channel_point [lindex $iterms 0]] x y
+    lassign [nearest_feed $net_name $x $y] feed best_distance
     foreach iterm $iterms {
         $iterm connect $feed
     }
@@ -137,6 +157,25 @@ dict for {key iterms} $sram_pins {
         -buffer_name clock_sram -net_name clock_sram
     puts [format "Clock finish: %s on its own buffer from %s, %.1f um from the nearest leaf" $inst_name \
         [$feed getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Each gate is centred on its point, on the row there; the legalisation after
+# the repairs settles it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_bottom [[$block getCoreArea] yMin]
+foreach entry $gates {
+    lassign $entry iterm net_name macro_iterm
+    set gate [$iterm getInst]
+    lassign [channel_point $macro_iterm] x y
+    lassign [nearest_feed $net_name $x $y] feed best_distance
+    $iterm connect $feed
+    set width [[$gate getMaster] getWidth]
+    set row_y [expr {$core_bottom + (($y - $core_bottom) / $row_height) * $row_height}]
+    $gate setLocation [expr {$x - $width / 2}] $row_y
+    $gate setPlacementStatus PLACED
+    puts [format "Clock finish: %s by %s/%s, from %s, %.1f um from the nearest leaf" [$gate getName] \
+        [[$macro_iterm getInst] getName] [[$macro_iterm getMTerm] getName] [$feed getName] \
+        [expr {$best_distance / double($dbu)}]]
 }
 puts "Clock finish: dividers and their latches on [dict keys $roots]"
 

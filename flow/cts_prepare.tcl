@@ -103,15 +103,42 @@ detailed_placement
 # SRAM clock pins
 # The tree builder would put every SRAM on one macro branch that arrives far
 # from the flops, so their clock pins leave the network here and are hung on
-# their own domain's tree once it is built.
+# their own domain's tree once it is built. Where a pin has a clock gate of
+# its own, which drives that pin alone (the low-power configuration), the
+# pin stays on its gate and the gate's clock pin leaves the network instead.
+proc macro_gate_of {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2} {
+        return ""
+    }
+    foreach iterm $iterms {
+        if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set gated_pins 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        set gate [macro_gate_of $net]
+        if {$gate ne ""} {
+            set gate_clock [$gate findITerm CLK]
+            lappend ::clock_pins_off [list [$gate getName] CLK [[$gate_clock getNet] getName] gate \
+                [$inst getName] [[$iterm getMTerm] getName]]
+            $gate_clock disconnect
+            incr gated_pins
+            continue
+        }
         lappend ::clock_pins_off [list [$inst getName] [[$iterm getMTerm] getName] [$net getName] leaf]
         $iterm disconnect
     }
 }
 puts "Clock prepare: [llength $::clock_pins_off] clock pins taken off the network"
+if {$gated_pins} {
+    puts "Clock prepare: $gated_pins of them are clock gates of one SRAM clock pin each"
+}
