@@ -32,9 +32,9 @@ timing_session = PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DESIGN=$(2) TIMING_CORNER=$
 CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 SRAM_MODELS := $(foreach master,$(CHECK_SRAMS),models/$(master).v)
 
-.PHONY: checks worst-paths hold-margins spef-compare slack-histogram clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim checks-cases
+.PHONY: checks macro-clocks worst-paths hold-margins spef-compare slack-histogram clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim checks-cases
 
-checks: clock-report clock-pairs slvt-share utilization scan-shift-sim reset-sim
+checks: clock-report macro-clocks clock-pairs slvt-share utilization scan-shift-sim reset-sim
 
 # Clock trees: insertion, skew and the port registers' latency, at SS and FF
 clock-report: $(CLOCK_DESIGN)
@@ -42,6 +42,16 @@ clock-report: $(CLOCK_DESIGN)
 	status=0; \
 	$(foreach corner,SS FF,$(call timing_session,$(corner),$<) CLOCK_PORTS=$(CHECKS_DIR)/clock/ports_$(corner).txt \
 		$(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock/report_$(corner).log || status=1;) \
+	exit $$status
+
+# SRAM clock pins: insertion through each one's gate or buffer, the gates'
+# enable checks and hold into the macros, at SS and FF, for the run records
+macro-clocks: $(CLOCK_DESIGN)
+	mkdir -p $(CHECKS_DIR)/clock
+	status=0; \
+	$(foreach corner,SS FF,$(call timing_session,$(corner),$<) \
+		$(LAYOUT) scripts/macro_clocks.tcl > $(CHECKS_DIR)/clock/macros_$(corner).txt 2>&1 || status=1; \
+		grep '^MACRO worst\|^PASS\|^FAIL' $(CHECKS_DIR)/clock/macros_$(corner).txt;) \
 	exit $$status
 
 # Setup and hold between clk_core, clk_div2 and clk_div4, at SS and FF
@@ -112,14 +122,24 @@ scan-shift-sim: $(SCAN_NETLIST) $(CELL_MODELS)
 	$(call simulate,scan_shift_tb,+incdir+$(CHECKS_DIR)/scan $(CELL_MODELS) $(SRAM_MODELS) $< tests/scan_shift_tb.sv) \
 		2>&1 | tee $(CHECKS_DIR)/scan/shift.log
 
-# Control outputs known after reset: the RTL, and RESET_NETLIST if set
-reset-sim: $(CELL_MODELS) $(RESET_NETLIST)
-	mkdir -p $(CHECKS_DIR)/reset
+# Control outputs known after reset: the RTL, and RESET_NETLIST if set. In the
+# low-power configuration the enables and gated clocks of the SRAM clock gates
+# too, listed from the synthesized netlist, whose names follow the RTL's
+# hierarchy, and from RESET_NETLIST.
+RESET_GATES := $(if $(filter chan_lp,$(GRADE)),yes)
+reset_gates = $(if $(RESET_GATES),tclsh scripts/macro_gates.tcl $(1) $(2) $(3)/macro_gates.svh &&)
+reset_gate_defines = $(if $(RESET_GATES),+define+MACRO_GATES +incdir+$(1))
+
+reset-sim: $(CELL_MODELS) $(RESET_NETLIST) $(PATCHED_RTL) $(if $(RESET_GATES),$(SYNTH_DIR)/chan.v)
+	mkdir -p $(CHECKS_DIR)/reset/rtl
 	status=0; \
-	$(call simulate,reset_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/reset_tb.sv) 2>&1 \
-		| tee $(CHECKS_DIR)/reset/rtl.log || status=1; \
+	$(call reset_gates,$(SYNTH_DIR)/chan.v,rtl,$(CHECKS_DIR)/reset/rtl) \
+	$(call simulate,reset_tb,$(call reset_gate_defines,$(CHECKS_DIR)/reset/rtl) $(CELL_MODELS) $(SRAM_MODELS) \
+		$(RTL_FILES) tests/reset_tb.sv) 2>&1 | tee $(CHECKS_DIR)/reset/rtl.log || status=1; \
 	$(if $(RESET_NETLIST),tclsh scripts/divider_start.tcl $(RESET_NETLIST) $(CHECKS_DIR)/reset/divider_start.svh && \
-		$(call simulate,reset_tb,+define+NETLIST +incdir+$(CHECKS_DIR)/reset $(CELL_MODELS) $(SRAM_MODELS) \
+		$(call reset_gates,$(RESET_NETLIST),netlist,$(CHECKS_DIR)/reset) \
+		$(call simulate,reset_tb,+define+NETLIST +incdir+$(CHECKS_DIR)/reset \
+		$(call reset_gate_defines,$(CHECKS_DIR)/reset) $(CELL_MODELS) $(SRAM_MODELS) \
 		$(RESET_NETLIST) tests/reset_tb.sv) 2>&1 | tee $(CHECKS_DIR)/reset/netlist.log || status=1;) \
 	exit $$status
 
@@ -149,4 +169,11 @@ checks-cases: $(CLOCK_DESIGN) $(CELL_MODELS)
 		$(call simulate,scan_shift_tb,+incdir+$(CHECK_CASES_DIR)/enable_low $(CELL_MODELS) \
 		tests/cases/scan_shift_sim/enable_low.v tests/scan_shift_tb.sv))
 	@$(call refuse,reset_sim/unreset_tag,$(call simulate,reset_tb,tests/cases/reset_sim/unreset_tag.sv tests/reset_tb.sv))
+	@mkdir -p $(CHECK_CASES_DIR)/unreset_gate
+	@$(call refuse,reset_sim/unreset_gate,\
+		tclsh scripts/macro_gates.tcl tests/cases/reset_sim/unreset_gate.sv rtl $(CHECK_CASES_DIR)/unreset_gate/macro_gates.svh && \
+		$(call simulate,reset_tb,+define+MACRO_GATES +incdir+$(CHECK_CASES_DIR)/unreset_gate $(CELL_MODELS) \
+		tests/cases/reset_sim/unreset_gate.sv tests/reset_tb.sv))
+	@$(call refuse,reset_sim/no_gates,tclsh scripts/macro_gates.tcl tests/cases/reset_sim/unreset_tag.sv rtl \
+		$(CHECK_CASES_DIR)/no_gates.svh)
 	@$(call refuse,handoff_compare/derated_model,tclsh scripts/handoff_compare.tcl tests/cases/handoff_compare/derated_model.txt)

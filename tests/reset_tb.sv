@@ -117,6 +117,16 @@ module reset_tb;
     end
   end
 
+  // The SRAM clock gates of the low-power configuration: their enables and
+  // gated clocks, listed by scripts/macro_gates.tcl
+`ifdef MACRO_GATES
+  `include "macro_gates.svh"
+
+  always @(negedge clk_core) begin
+    if (core_edges > EastLatency) check_macro_gates();
+  end
+`endif
+
   // One read through the four-phase handshake, driven between clk_cfg edges
   task automatic read(logic [9:0] address);
     int waited;
@@ -162,6 +172,10 @@ module reset_tb;
     end
     $display("PASS reset_sim: control outputs known from %0d clk_core and %0d clk_cfg edges after reset on",
              EastLatency + 1, CfgLatency + 1);
+`ifdef MACRO_GATES
+    $display("PASS reset_sim: enables and gated clocks of the %0d SRAM clock gates known from %0d clk_core edges on",
+             MacroGates, EastLatency + 1);
+`endif
     $finish;
   end
 
