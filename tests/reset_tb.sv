@@ -117,13 +117,21 @@ module reset_tb;
     end
   end
 
-  // The SRAM clock gates of the low-power configuration: their enables and
-  // gated clocks, listed by scripts/macro_gates.tcl
+  // The SRAM clock gates of the low-power configuration, listed by
+  // scripts/macro_gates.tcl. Enables are sampled while clk_core is low. A
+  // gated clock is only high, and so only shows the latch, just after its own
+  // rising edge, so those are sampled 20 ps after each clk_core edge, past the
+  // cell models' 10 ps output delay; the divided clocks rise on some of them.
 `ifdef MACRO_GATES
   `include "macro_gates.svh"
 
   always @(negedge clk_core) begin
-    if (core_edges > EastLatency) check_macro_gates();
+    if (core_edges > EastLatency) check_macro_enables();
+  end
+
+  always @(posedge clk_core) begin
+    #20;
+    if (core_edges > EastLatency) check_macro_clocks();
   end
 `endif
 
