@@ -160,6 +160,23 @@ $(RESULTS)/6_final.gds: $(STAMPS)final.sha256
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# Power recovery after the timing ECO, as an experiment beside the grade's
+# own layout: a copy of the routed design in a flow variant of its own, taken
+# to the final database and timed and measured by sign-off there
+RECOVER_VARIANT := $(FLOW_VARIANT)_recover
+RECOVER_RESULTS := $(FLOW_DIR)/results/asap7/chan/$(RECOVER_VARIANT)
+.PHONY: recover-experiment
+recover-experiment: $(RESULTS)/5_route.def $(PATCHED_RTL)
+	rm -rf $(RECOVER_RESULTS)
+	mkdir -p $(RECOVER_RESULTS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RECOVER_RESULTS)/
+	ECO_RECOVER_TCL=tools/eco_recover.tcl $(ORFS) FLOW_VARIANT=$(RECOVER_VARIANT) run RUN_SCRIPT=flow/eco_recover.tcl \
+		RUN_LOG_NAME_STEM=5_5_recover
+	$(ORFS) FLOW_VARIANT=$(RECOVER_VARIANT) do-finish
+	$(PINNED) signoff run $(SIGNOFF_CONFIG) -D variant=$(RECOVER_VARIANT) --only power,slack,electrical -j $(THREADS) \
+		--out build/signoff/$(GRADE)_recover
+	$(PYTHON) scripts/power_breakdown.py build/signoff/$(GRADE)_recover $(SIGNOFF_CONFIG)
+
 # Hand-off views: GDS, LEF abstract, Liberty of each corner (each in a session
 # of its own), netlist, SPEF, the SDC of each mode, and the clocks' insertion
 # delay at the port registers. The model SDC is the grade's functional SDC and
@@ -260,35 +277,46 @@ include scripts/checks.mk
 # flow through placement with its checks and the placed netlist's equivalence
 # with its RTL. The released grades share the RTL, so its bench, coverage and
 # mutants run once, in the released configuration.
-.PHONY: ci ci-function ci-layout ci-layout-grade
+.PHONY: ci ci-function ci-layout ci-lp ci-layout-grade
 
-# On a machine of 15 cores or more the two halves run side by side on cores of
-# their own, the layout at the default thread count; elsewhere one after the
-# other. Either way the target fails if either half fails.
+# On a machine of 15 cores or more three lanes run side by side on cores of
+# their own: the released bench with its coverage and mutants; the released
+# grades' layouts; and the low-power configuration's bench and layout.
+# Elsewhere they run one after the other. Either way the target fails if any
+# lane fails, and each lane's log is printed at the end.
 CI_SPLIT := $(shell test $$(nproc) -ge 15 && echo yes)
+CI_LANES := function:0-6:7 layout:7-10:4 lp:11-14:4
 
 ci:
 ifeq ($(CI_SPLIT),yes)
-	@mkdir -p build; status=0; \
-	$(MAKE) --no-print-directory ci-function CPUS=0-6 THREADS=7 > build/ci-function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory ci-layout CPUS=7-14 || status=1; \
-	wait $$function || status=1; \
-	cat build/ci-function.log; \
+	@mkdir -p build; status=0; pids=""; \
+	for lane in $(CI_LANES); do \
+		IFS=: read -r name cpus threads <<< "$$lane"; \
+		$(MAKE) --no-print-directory ci-$$name CPUS=$$cpus THREADS=$$threads > build/ci-$$name.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for lane in $(CI_LANES); do cat build/ci-$${lane%%:*}.log; done; \
 	exit $$status
 else
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-layout
+	$(MAKE) --no-print-directory ci-lp
 endif
 
 ci-function:
 	$(PINNED) signoff run signoff/chan.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+
+ci-layout: check-floorplan-cases
+	$(MAKE) --no-print-directory GRADE=chan ci-layout-grade
+	$(MAKE) --no-print-directory GRADE=chan_1188 ci-layout-grade
+
+ci-lp:
 	$(MAKE) --no-print-directory GRADE=chan_lp patched-rtl
-	$(PINNED) signoff run signoff/chan_lp.toml --only design,bench -j $(THREADS) --out build/signoff/ci-function-lp
+	$(PINNED) signoff run signoff/chan_lp.toml --only design,bench -j $(THREADS) --out build/signoff/ci-lp
+	$(MAKE) --no-print-directory GRADE=chan_lp ci-layout-grade
 
-ci-layout:
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) ci-layout-grade &&) true
-
-ci-layout-grade: place check-floorplan check-floorplan-cases early equiv
+ci-layout-grade: place check-floorplan early equiv
 
 # Release: every grade from a clean checkout to GDS (the timing ECO included),
 # the whole sign-off with its figures recorded in runs/signoff.csv, the hand-off
@@ -308,7 +336,7 @@ signoff:
 signoff-grade: final images $(PATCHED_RTL)
 	status=0; \
 	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
-	$(PYTHON) scripts/power_breakdown.py build/signoff/$(GRADE) | tee $(CHECKS_DIR)/power.txt || status=1; \
+	$(PYTHON) scripts/power_breakdown.py build/signoff/$(GRADE) $(SIGNOFF_CONFIG) | tee $(CHECKS_DIR)/power.txt || status=1; \
 	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	$(MAKE) --no-print-directory -k checks worst-paths checks-cases $(FINAL_CHECKS) || status=1; \
 	exit $$status

@@ -1,10 +1,14 @@
 include = ["signoff/chan_lp.limits.toml", "signoff/chan_lp.power.toml"]
 design = "designs/chan_lp.json"
 
+# The layout's flow variant; the power recovery experiment names its own.
+[vars]
+variant = "lp"
+
 [files]
 synth = "build/synth_lp/chan.v"
-def = "build/flow/results/asap7/chan/lp/6_final.def"
-gds = "build/flow/results/asap7/chan/lp/6_final.gds"
+def = "build/flow/results/asap7/chan/$variant/6_final.def"
+gds = "build/flow/results/asap7/chan/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
