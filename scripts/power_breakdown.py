@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """Power of a signed-off layout by class, by unit and by SRAM, for the run records.
 
-    power_breakdown.py SIGNOFF_OUT [MACRO_MW]
+    power_breakdown.py SIGNOFF_OUT CONFIG
 
 SIGNOFF_OUT is the folder of a sign-off run that made its power check
 (build/signoff/NAME): its report.json gives the figures by class, its
 power/instances.tsv the power of each instance, and its activity/activity.tcl
 the activity that the power was computed with, from which each SRAM port's
 enable duty (the share of the workload that the enable is high) is read.
-MACRO_MW is the power that sign-off adds to each SRAM (1.5 mW by default),
-which instances.tsv leaves out.
+CONFIG is the sign-off configuration of that run, whose files give the power
+that sign-off adds to each SRAM ([power.macro_mw]), which instances.tsv leaves
+out.
 
 Every figure is printed in mW. The script exits 1 if a file is missing, a
 line can't be read, a figure is absent, or the instances don't add up to the
@@ -20,6 +21,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 # Enable pins of the SRAM macros, by the clock pin that each qualifies
@@ -32,6 +34,19 @@ def fail(message):
     sys.exit(1)
 
 
+def macro_addition(config):
+    """[power.macro_mw] of a configuration and the files that it includes"""
+    if not os.path.isfile(config):
+        fail(f"no {config}")
+    with open(config, "rb") as handle:
+        data = tomllib.load(handle)
+    added = dict(data.get("power", {}).get("macro_mw", {}))
+    includes = data.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        added.update(macro_addition(include))
+    return added
+
+
 def read_lines(path):
     if not os.path.isfile(path):
         fail(f"no {path}")
@@ -40,11 +55,11 @@ def read_lines(path):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    if len(sys.argv) != 3:
         print(__doc__)
         sys.exit(2)
     out = sys.argv[1]
-    macro_mw = float(sys.argv[2]) if len(sys.argv) == 3 else 1.5
+    macro_mw = macro_addition(sys.argv[2])
 
     report_path = os.path.join(out, "report.json")
     if not os.path.isfile(report_path):
@@ -107,9 +122,12 @@ def main():
         print(f"    {name:<14} {figures[name + '_power_mw']:8.2f}")
     print(f"    {'(leakage, in all)':<14} {figures['leakage_power_mw']:8.2f}")
     views = sum(macro["total"] for macro in macros.values())
-    added = macro_mw * len(macros)
+    missing = sorted({macro["cell"] for macro in macros.values()} - set(macro_mw))
+    if missing:
+        fail(f"no power.macro_mw for {', '.join(missing)} in {sys.argv[2]}")
+    added = sum(macro_mw[macro["cell"]] for macro in macros.values())
     print(f"  SRAMs: {figures['macro_power_mw']:.2f} = {views:.2f} from their views "
-          f"+ {added:.2f} added by sign-off ({macro_mw} mW each of {len(macros)})")
+          f"+ {added:.2f} added by sign-off ({len(macros)} SRAMs)")
     if abs(figures["macro_power_mw"] - views - added) > 0.1:
         fail(f"SRAM power {figures['macro_power_mw']:.2f} is not the views' {views:.2f} and {added:.2f} added")
     if abs(total + added - power) > 0.1:
