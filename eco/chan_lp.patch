@@ -327,7 +327,7 @@ diff -ruN a/rtl/chan_spectrum.sv b/rtl/chan_spectrum.sv
    // read data two cycles after the request
 diff -ruN a/rtl/chan_sram_1r1w.sv b/rtl/chan_sram_1r1w.sv
 --- a/rtl/chan_sram_1r1w.sv	2026-12-24 03:15:30.529105367 +0000
-+++ b/rtl/chan_sram_1r1w.sv	2026-12-24 03:15:30.793196858 +0000
++++ b/rtl/chan_sram_1r1w.sv	2026-12-24 04:25:22.006072315 +0000
 @@ -1,7 +1,10 @@
 -// Register-file macro with separate write and read clocks, read data registered at the macro
 +// Register-file macro with separate write and read clocks, read data registered at the macro.
@@ -340,13 +340,16 @@ diff -ruN a/rtl/chan_sram_1r1w.sv b/rtl/chan_sram_1r1w.sv
    localparam int ADDR_BITS = (WORDS > 128) ? 8 : (WORDS > 64) ? 7 : 6
  ) (
    input  logic                 wclk,
-@@ -12,31 +15,52 @@
+@@ -12,31 +15,55 @@
    input  logic                 rclk,
    input  logic                 ren,
    input  logic [ADDR_BITS-1:0] raddr,
 -  output logic [BITS-1:0]      rdata
 +  output logic [BITS-1:0]      rdata,
++  // Unused where GATED is 0
++  /* verilator lint_off UNUSEDSIGNAL */
 +  input  logic                 test_enable
++  /* verilator lint_on UNUSEDSIGNAL */
  );
  
    logic [BITS-1:0] macro_rdata;
