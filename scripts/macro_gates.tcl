@@ -21,7 +21,7 @@ if {[catch {open $netlist} handle]} {
 }
 set gates {}
 while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*ICGx8DC_ASAP7_75t_SL\s+(\\\S+|\S+)\s*\(\s*$} $line -> name]} {
+    if {[regexp {^\s*ICGx8DC_ASAP7_75t_SL\s+(\\\S+|\S+)\s*\(} $line -> name]} {
         lappend gates [string trimleft $name \\]
     }
 }
