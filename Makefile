@@ -328,10 +328,22 @@ FINAL_CHECKS := CLOCK_DESIGN=$(RESULTS)/6_final.odb CLOCK_SPEF_SS=$(RESULTS)/6_f
 	CLOCK_SPEF_FF=$(RESULTS)/6_final.spef SCAN_NETLIST=$(CHECKS_DIR)/netlist/6_final.v \
 	RESET_NETLIST=$(CHECKS_DIR)/netlist/6_final.v
 
+# On 15 cores or more the low-power configuration runs beside the released
+# grades, on cores 8 to 14 at the release's 7 threads, with its log printed
+# at the end; elsewhere the three run one after the other.
 signoff:
+ifeq ($(CI_SPLIT),yes)
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory GRADE=chan_lp signoff-grade CPUS=8-14 THREADS=7 > build/signoff-chan_lp.log 2>&1 & lp=$$!; \
+	$(foreach grade,$(filter-out chan_lp,$(GRADES)),$(MAKE) --no-print-directory GRADE=$(grade) signoff-grade || status=1;) \
+	wait $$lp || status=1; \
+	cat build/signoff-chan_lp.log; \
+	exit $$status
+else
 	status=0; \
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) signoff-grade || status=1;) \
 	exit $$status
+endif
 
 signoff-grade: final images $(PATCHED_RTL)
 	status=0; \
