@@ -27,3 +27,18 @@ chan_1188,setup_slack_ns,0.045099
 chan_1188,synth_cells,63013
 chan_1188,timed_endpoints,63504
 chan_1188,wire_length_um,389664
+chan_lp,bench_block_cycles,1024
+chan_lp,cell_area_um2,11533
+chan_lp,core_area_um2,34047.7
+chan_lp,die_area_um2,35693.4
+chan_lp,excepted_endpoints,178
+chan_lp,exceptions,10
+chan_lp,hold_slack_ns,0.00502
+chan_lp,logic_power_mw,32.1123
+chan_lp,max_delays_ns,0.941176
+chan_lp,period_ns,0.941176
+chan_lp,power_mw,89.234
+chan_lp,setup_slack_ns,0.04334
+chan_lp,synth_cells,61094
+chan_lp,timed_endpoints,63558
+chan_lp,wire_length_um,384660
