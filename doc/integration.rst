@@ -154,10 +154,11 @@ points to every cell and leaves 2% to the SoC's M8 and M9 grid and bumps. The
 block's figure assumes that the SoC crosses the M7 straps with an M8 strap of
 each rail at least every 30 µm, with a via stack at every crossing. Sign-off
 measured 6.18 mV on VDD and 6.59 mV on VSS with feed points at those
-crossings, and 141.9 mW at the sustained workload with all slots in use, of
-which the SRAMs' Liberty views give 109.5 mW. The SRAMs' power comes from their
-typical-only Liberty views (3 to 5.9 mW each), not from the 1.5 mW per SRAM of
-the early estimate, so the power and the drop are estimates.
+crossings, and 141.9 mW at the sustained workload with all slots in use. Of
+that, the SRAMs' typical-only Liberty views give 82.5 mW (3 to 5.9 mW each),
+sign-off adds the requirement's 1.5 mW to each SRAM (27.0 mW), and the standard
+cells draw 32.4 mW. The figures that rest on the views are estimates, and so
+are the power and the drop.
 
 Test
 ----
@@ -232,8 +233,9 @@ runs/r19_release_1_2.rst).
      - 293.0
      - 176.9
 
-The grade draws 158.4 mW at the sustained workload, of which the SRAMs'
-Liberty views give 122.2 mW, so each rail carries about 226 mA at 0.7 V
+The grade draws 158.4 mW at the sustained workload. Sign-off gives the SRAMs
+122.2 mW of it, 92.0 mW from their views and 30.2 mW from the 1.68 mW per SRAM
+that the grade's limits add, so each rail carries about 226 mA at 0.7 V
 against about 203 mA for the released grade. The SoC's own share of the drop
 must allow for that current. The block's grid keeps the M7 supply straps of
 0.544 µm every 5 µm and the 30 µm feed assumption; its M5 and M6 straps stand

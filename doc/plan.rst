@@ -695,12 +695,13 @@ our M7 straps with an M8 strap of each rail every 30 µm, VSS's on the south
 edge and VDD's half way between, and the sign-off feed points are those
 crossings.
 
-Sign-off takes the SRAMs' power from their Liberty views, which give 3 to
-5.9 mW for each SRAM at our clock rates, two to four times the estimate above.
-At that power the SRAMs draw 102 of the block's 134 mW at 128 points (run 05)
-and 109.5 of 141.9 mW at 256 points (run 11), and a register
-file 8.4 µm wide that one M5 strap of each rail crossed dropped 30 mV. The grid
-therefore has these straps:
+Sign-off takes each SRAM's power from its Liberty view, 3 to 5.9 mW at our
+clock rates, and adds the requirement's 1.5 mW to each of the 18 for the power
+figure and the drop alike. Of the 109.5 mW that sign-off gives the SRAMs at 256
+points (run 11, and run 14 after it), 82.5 mW come from the views and 27.0 mW
+from that addition. At 128 points the SRAMs drew 102 of the block's 134 mW
+(run 05), and a register file 8.4 µm wide that one M5 strap of each rail
+crossed dropped 30 mV. The grid therefore has these straps:
 
 .. list-table::
    :header-rows: 1
@@ -835,3 +836,117 @@ beside them, where the current leaves the macro's M4 bars for the M6 straps, so
 the SRAMs' own straps double. M7 keeps its released pitch: a 4 µm pitch
 lowered VSS but raised the drop at the north edge, where the nearest VDD feed
 row lies 17 µm away (run 17).
+
+Low-power configuration (1.0625 GHz)
+------------------------------------
+
+The SoC budgets 400 mW for its four channelizers at the sustained workload, so
+each block may draw 100 mW. The released block draws 141.9 mW (run 14). The
+low-power configuration ``chan_lp`` brings it under the budget with the same
+function, clocks, 18 SRAMs, outline (230.31 × 154.98 µm) and pins, so that it
+drops into the released block's place. It has its own RTL (the released RTL
+with the patch in ``eco/``), constraints, layout, sign-off configuration
+(signoff/chan_lp.toml) and hand-off views. ``chan`` and ``chan_1188`` build as
+released.
+
+Where the released power goes, from run 14's sign-off power by class and by
+instance (``scripts/power_breakdown.py``):
+
+.. list-table:: Power of the released block at the sustained workload
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Source
+   * - SRAM clock pins
+     - 80.0
+     - the views: 1.345 pJ on each edge of each macro clock pin, enabled or
+       not, which is 2.86 mW a pin on clk_core (25 pins), 1.43 mW on
+       clk_div2 (4) and 0.71 mW on clk_div4 (4)
+   * - SRAM leakage and data pins
+     - 2.5
+     - the views: 0.129 mW of leakage a macro
+   * - 1.5 mW per SRAM
+     - 27.0
+     - the requirement, which sign-off adds to each macro for the power figure
+       and the drop
+   * - Standard cells, clock trees included
+     - 32.4
+     - cells' Liberty: 7.1 mW clock, 18.1 sequential, 7.2 combinational,
+       with 2.4 mW of leakage among them
+
+The one large lever is the idle edge. Each SRAM port is enabled on a share of
+its cycles, and the views charge the others all the same. The shares below are
+those of the enables over sign-off's workload (run 14's activity), which spends
+about a fifth of its time on blocks and the rest idle or in reset, so they lie
+well under the RTL's rates during a block:
+
+.. list-table:: Enable duty of each SRAM port on the workload, and what a gate recovers
+   :header-rows: 1
+
+   * - SRAMs
+     - Write port
+     - Read port
+     - During a block (RTL)
+     - Recoverable
+   * - overlap buffer, 4
+     - 3.1% (clk_div2)
+     - 2.7%
+     - 1 in 8 on either port
+     - 16.7 mW
+   * - FFT delay lines, 5
+     - 50%
+     - 50%
+     - 1 in 2, write and read on opposite phases
+     - 14.3 mW
+   * - spectrum banks, 2
+     - 13.6% (one port)
+     -
+     - 1 in 4 while filling, every cycle while drained
+     - 4.9 mW
+   * - weight table, 1
+     - 5.8% (one port)
+     -
+     - 1 in 4, and the register port's writes
+     - 2.7 mW
+   * - output reorder, 4
+     - 2.7%
+     - 5.4% (clk_div4)
+     - 1 in 8 (one sample under a mask), 1 in 4
+     - 13.8 mW
+   * - IFFT delay lines, 2
+     - 100%
+     - 100%
+     - every cycle
+     - none
+
+A gate in front of each clock pin of the 16 SRAMs whose ports idle (29 pins),
+opened by that port's own enable, therefore recovers about 52.4 mW and should
+bring the block to about 89.5 mW before the gates' own power. The IFFT's lines
+are enabled on every cycle, so they keep their released buffers.
+
+The gate is the kit's ICGx8DC in SLVT, behind a wrapper of its own
+(``chan_macro_clock_gate``), so that the released gates keep their ICGx1. An
+ICGx1 into a macro clock pin (25 fF) takes about 184 ps at SS and gives a
+357 ps transition, over the library's limit, against the 29 ps of the BUFx16f
+that drives each macro pin in the released block. ICGx8DC takes about the
+buffer's delay, and it stands where that buffer stands: the clock script finds
+each gate as the ICG that alone drives a macro clock pin, takes the gate's
+clock pin off the network before the tree is built, and afterwards feeds it
+from the net of the nearest leaf buffer of its domain, 3 µm into the channel
+from the macro's pin. Nothing stands between the gate and the pin. The read
+data register of each wrapper stays on the ungated clock, and the macro's
+models act only on enabled edges, so the function is unchanged. The gates'
+test enable is scan_en, which now reaches every unit that holds SRAMs, so every
+gate is open in ``shift``. Each enable is a reset register or a few gates
+behind one, in the port's own domain, so it is known through reset.
+
+The gate's enable is checked against the clock at the gate, one gate delay
+before the macro's pin, which leaves the enable paths several hundred
+picoseconds of setup at SS. The insertion to a gated pin is that of the
+released buffer, so the macros stay within the 350 ps cap on clk_core.
+
+The views charge an idle edge like an access. A compiled memory with a chip
+enable draws less on an idle cycle than on an access, so the saving on silicon
+is smaller than the views give, and every power figure of this configuration
+that rests on them is an estimate.
