@@ -4,8 +4,10 @@ Design review
 Each finding of the plan's review is a failing case worked through the plan,
 and each row names the test or run that now covers it. The second table holds cases from
 a later reading of the plan and requirements, taken with the design as it
-stood. The last table reviews the 1.1875 GHz grade against its budgets. A
-bench run is named by its plusarg (``+test=NAME``).
+stood. Two tables then review the 1.1875 GHz grade against its budgets and
+the low-power configuration's plan, and the last one holds the findings of a
+reading of the low-power patch by a reviewer who had no part in it. A bench
+run is named by its plusarg (``+test=NAME``).
 
 .. list-table:: Findings of the plan review
    :header-rows: 1
@@ -324,3 +326,87 @@ bench run is named by its plusarg (``+test=NAME``).
      - minor
      - Comment corrected before the limits were locked.
      - none needed
+
+.. list-table:: Review of the low-power configuration's plan
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The released gate's ICGx1 (RVT) takes about 184 ps into a macro clock
+       pin (25 fF) at SS, with a 357 ps transition over the 320 ps limit. In
+       the place of the pin's BUFx16f the earliest macro pin would land at
+       about 455 ps, 105 ps over the 350 ps cap, with about 186 ps of skew,
+       and at FF it would cost about 60 ps of the SRAMs' input hold against
+       5.5 ps of margin.
+     - serious
+     - An ICGx8DC (SLVT) in a wrapper of its own, standing where the BUFx16f
+       stood with nothing after it, found and placed by the clock script.
+     - run 21 after the tree, before routing: gated clk_core pins at most
+       331.7 ps at SS, skew 47.6 ps (clk_core) and 42.0 ps (clk_div2, latest
+       at an SRAM pin), hold into the SRAMs 11.6 ps at FF; routed, sign-off
+       electrical and slack pass (runs/r21_low_power.rst)
+   * - P2
+     - Both IFFT delay lines are enabled on every cycle, so gates there save
+       nothing and add their delay.
+     - minor
+     - The IFFT's SRAMs stay ungated, on their released buffers.
+     - run 21's power by instance: both IFFT register files at 5.85 mW, as in
+       run 14
+   * - P3
+     - The plan's first power sums were off: 25, 4 and 4 clock pins on
+       clk_core, clk_div2 and clk_div4 (80.0 mW, not 81.5), and the reorder
+       writes one sample in 8 cycles, not 16, which left about 4 mW of margin.
+     - minor
+     - Sums corrected; the smaller levers measured as part of the plan.
+     - sign-off power by class and instance in runs 21 and 22: 89.2 mW, the
+       SRAMs' views down from 82.5 to 30.1 mW; the levers' measurements in
+       runs/r21_low_power.rst
+   * - P4
+     - Neither SRAM wrapper had a test enable, and of the units with SRAMs
+       only the spectrum received scan_en, so the gates would have followed
+       their functional enables in ``shift``.
+     - minor
+     - Both wrappers take a test enable, and scan_en reaches the input stage,
+       FFT, spectrum, weighting and reorder.
+     - sign-off slack in ``shift`` (hold +5.0 ps at FF), the scan shift
+       simulation through all 16 chains, equivalence of the netlists with
+       the patched RTL (runs 21 and 22)
+
+.. list-table:: Reading of the low-power patch (eco/chan_lp.patch)
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Where the register file wrapper is ungated (the IFFT's lines), its new
+       test enable drives nothing and the linter warns, which the released
+       RTL does not.
+     - minor
+     - The port is marked as unused there, as the released RTL marks its
+       unused inputs; the synthesized netlist is the same to the byte.
+     - lint of the patched RTL; synthesis of commit 6d9fb77
+   * - L2
+     - The IFFT's wrappers tie their test enable low. A later change that
+       gates one of them would follow its functional enable in ``shift``.
+     - note
+     - None now: the IFFT's SRAMs are ungated by the plan (P2), and a change
+       that gates them gets its own review, which must carry scan_en there.
+     - none needed while the IFFT is ungated
+   * - L3
+     - The reset check sampled the gated clocks on clk_core's falling edge,
+       where a clk_core gate's output is low whatever its latch holds, so
+       that half of the check could not fail for 21 of the 29 gates.
+     - note
+     - Gated clocks are sampled 20 ps after each clk_core edge, enables while
+       clk_core is low.
+     - ``make checks-cases``: the case with an unreset gate enable now fails
+       on both the enable and the gated clock

@@ -243,6 +243,70 @@ at 2.16 µm over the cells and its M5 straps at 0.54 µm over the SRAMs. With
 feed points at the M8 crossings sign-off measured 5.82 mV on VDD and 5.93 mV
 on VSS. The scan chains have the released lengths.
 
+The low-power configuration
+---------------------------
+
+``chan_lp`` is the 1.0625 GHz block with a clock gate in front of each SRAM
+clock pin whose port idles. Its function, clocks, outline, pins, layers, port
+budgets and scan chains are the released block's, so nothing changes at the
+ports and it drops into the same place. Its views are built by ``make handoff
+GRADE=chan_lp`` under ``build/flow/handoff_lp/``, with the same file names and
+the SDC files ``chan_lp_func.sdc`` and ``chan_lp_shift.sdc``, which read the
+released constraints unchanged. The Liberty models' library names are
+``chan_lp_slow`` and ``chan_lp_fast``, and the read-back puts every port arc
+within 0.4 ps of the flat timing at SS and FF (run 21,
+runs/r21_low_power.rst).
+
+.. list-table:: Clock arrival at the port registers of ``chan_lp`` (ps, derates off)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Registers
+     - Mean at SS
+     - Mean at FF
+   * - west
+     - clk_div2
+     - 34
+     - 327.8
+     - 193.0
+   * - east
+     - clk_div4
+     - 70
+     - 357.9
+     - 211.5
+   * - register port in
+     - clk_cfg
+     - 44
+     - 75.4
+     - 47.5
+   * - register port out
+     - clk_cfg
+     - 33
+     - 76.0
+     - 48.0
+   * - ``div_sync``
+     - clk_core
+     - 1
+     - 300.7
+     - 183.1
+
+It draws 89.2 mW at the sustained workload, against 141.9 mW for the released
+block: 32.1 mW in the standard cells, 30.1 mW from the SRAMs' views and
+27.0 mW from the requirement's 1.5 mW per SRAM, which sign-off keeps for the
+power figure and the drop. Each rail then carries about 127 mA at 0.7 V. The
+grid is the released one, and with feed points at the M8 crossings sign-off
+measured 5.53 mV on VDD and 6.47 mV on VSS, both at the IFFT's ungated
+register file by the north edge. Hold at FF inside the block keeps 5.0 ps in
+``shift`` and 7.2 ps in ``func``, which a top's flat timing should allow for.
+
+The 52.4 mW that the gates save come from the SRAMs' views, which charge a
+clock edge whose port is disabled like an access. A compiled memory with a
+chip enable draws less on such an edge, so on silicon the released block
+draws less than 141.9 mW and the gates save less than 52.4 mW. The 89.2 mW
+rest on the views' charge for an enabled edge and, like every figure that
+rests on the views, are an estimate.
+
 Estimates
 ---------
 

@@ -950,3 +950,28 @@ The views charge an idle edge like an access. A compiled memory with a chip
 enable draws less on an idle cycle than on an access, so the saving on silicon
 is smaller than the views give, and every power figure of this configuration
 that rests on them is an estimate.
+
+The first layout (run 21, runs/r21_low_power.rst) bore the estimate out. It
+draws 89.2 mW at the workload: the SRAMs' views give 30.1 mW against 82.5, the
+29 gates draw 0.19 mW, and the standard cells 32.1 mW in all. Every released
+target holds, with 10.1 ps left under the 350 ps cap on clk_core (at a flop;
+the gated SRAM pins stand at most at 326.2 ps) and hold at FF of 5.0 ps in
+``shift``. With 10.8 mW left under the budget, the smaller levers were
+measured and not kept:
+
+.. list-table:: The smaller levers, measured on run 21's layout and workload
+   :header-rows: 1
+
+   * - Lever
+     - Gain
+     - Why not kept
+   * - Downsizing after routing, within the ECO's margins, hold at FF repaired again
+     - 0.08 mW (89.156 against 89.234 mW), for 9.6 ps of setup
+     - under a tenth of a percent
+   * - Gates on enable words of eight or more flops whose busiest bit changes on under half of the cycles
+     - at most 1.94 mW over 101 words (a bound from the workload's activity)
+     - an RTL gate and a review for each word
+   * - Fewer or smaller clock-tree buffers
+     - at most the buffers' own 2.0 mW; the 4.6 mW that the tree switches into
+       the flops' clock pins and wires stays
+     - a tree rebuilt against the insertion cap with 10 ps in hand

@@ -15,9 +15,9 @@ r08_signoff_pass           SIGNOFF PASS        +44.3      0         +3.7 FF     
 r09 (in r08_signoff_pass)  SIGNOFF PASS        +44.3      0         +3.7 FF     0         0    11,071 µm² of cells
 r10_full_size_and_eco      sign-off, 5 failed  +47.4      0         +5.1 FF     0         0    11,399 µm² of cells
 r11_release                sign-off, IR VDD    +47.7      0         +6.7 FF     0         0    11,460 µm² of cells
-r12_release                SIGNOFF PASS        +57.8      0         +5.5 FF     0         0    11,439 µm² of cells
-r13_release (run 13)       SIGNOFF PASS        +57.8      0         +5.5 FF     0         0    11,439 µm² of cells
-r13_release (run 14)       SIGNOFF PASS        +57.8      0         +5.5 FF     0         0    11,439 µm² of cells
+r12_release                SIGNOFF PASS        +57.8      0         +5.5 FF     3         0    11,439 µm² of cells
+r13_release (run 13)       SIGNOFF PASS        +57.8      0         +5.5 FF     3         0    11,439 µm² of cells
+r13_release (run 14)       SIGNOFF PASS        +57.8      0         +5.5 FF     3         0    11,439 µm² of cells
 r15 (run 15, chan_1188)    sign-off, 1 failed  +46.4      0         +6.1 FF     7         0    11,718 µm² of cells
 r15 (run 16, chan_1188)    ir, slack, limits   +45.1      0         +3.2 FF     3         0    not measured
 r15 (run 17, chan_1188)    ir failed           +42.2      0         +8.6 FF     3         0    not measured
@@ -26,6 +26,7 @@ r19 (run 19, chan)         SIGNOFF PASS        +57.8      0         +5.5 FF     
 r19 (run 19, chan_1188)    SIGNOFF PASS        +45.1      0         +3.2 FF     3         0    11,658 µm² of cells
 r20 (run 20, chan)         SIGNOFF PASS        +57.8      0         +5.5 FF     3         0    11,439 µm² of cells
 r20 (run 20, chan_1188)    SIGNOFF PASS        +45.1      0         +3.2 FF     3         0    11,658 µm² of cells
+r21 (run 21, chan_lp)      SIGNOFF PASS        +43.3      0         +5.0 FF     15        0    11,533 µm² of cells
 =========================  ==================  =========  ========  ==========  ========  ===  ===================
 
-WNS and hold of r03 are the flow's own at global route; from r04 on they are sign-off's (setup at SS, hold at FF). From run 15 on, the overflow is the global router's last count in tracks, which run 14's layout also has (3 tracks); detailed routing then left no violation. Each run has its record beside this table.
+WNS and hold of r03 are the flow's own at global route; from r04 on they are sign-off's (setup at SS, hold at FF). Up to run 11 the overflow column gives what each record states. From run 12 on it is the global router's last count of overflowing tracks: 3 for the released layout of runs 12 to 14, which runs 19 and 20 rebuilt, 3 for the grade's layout of runs 18 to 20, and 15 for run 21. In rebuilds of these layouts the router's final congestion report showed none for the released layout and for run 21, and 3 for the grade's. Detailed routing left no violation in any of them. Each run has its record beside this table.
