@@ -934,7 +934,10 @@ buffer's delay, and it stands where that buffer stands: the clock script finds
 each gate as the ICG that alone drives a macro clock pin, takes the gate's
 clock pin off the network before the tree is built, and afterwards feeds it
 from the net of the nearest leaf buffer of its domain, 3 µm into the channel
-from the macro's pin. Nothing stands between the gate and the pin. The read
+from the macro's pin. Nothing stands between the gate and the pin. The gate's
+cell stays on the flow's barred list, which only keeps repair from choosing
+it: the gates are instantiated, and no other ICG is free for repair to size
+them to. The read
 data register of each wrapper stays on the ungated clock, and the macro's
 models act only on enabled edges, so the function is unchanged. The gates'
 test enable is scan_en, which now reaches every unit that holds SRAMs, so every
