@@ -346,6 +346,7 @@ else
 endif
 
 signoff-grade: final images $(PATCHED_RTL)
+	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(PYTHON) scripts/power_breakdown.py build/signoff/$(GRADE) $(SIGNOFF_CONFIG) | tee $(CHECKS_DIR)/power.txt || status=1; \
