@@ -1,5 +1,5 @@
 Run 21: the low-power configuration's first layout and sign-off
-==============================================================
+===============================================================
 
 Run 21 built ``chan_lp`` at commit 4f6659e (the patch of that commit, the
 clock scripts and the configuration) in the development build folder with

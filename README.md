@@ -8,11 +8,96 @@ CORDIC rotator, and subband IFFTs of 16 to 256 points), tracks each carrier's
 symbol timing with a Gardner loop, and sends two samples per clk_div4 cycle to
 the carrier equalizers. Every received symbol reaches the east port once and in
 order across the wraps of the timing delay. It is one flat ASAP7 block, top
-module `chan`, with 18 SRAM macros and about 73,000 cells after routing, in two
-grades of the same RTL, outline and pins: `chan` at 1.0625 GHz and `chan_1188`
-at 1.1875 GHz.
+module `chan`, with 18 SRAM macros and about 72,000 cells after routing, in
+three configurations of the same function, outline and pins: `chan` at
+1.0625 GHz, `chan_1188` at 1.1875 GHz, and `chan_lp`, the 1.0625 GHz block
+with clock gates on its SRAM clock pins, which draws 89.2 mW against 141.9 mW.
 
 ![routed layout, releases 1.0 and 1.1, supply straps left out](runs/layout.png)
+
+## Release 1.3
+
+Release 1.3 adds the low-power configuration `chan_lp` beside releases 1.1
+and 1.2, at commit 0beff5c. Its release run is run 22
+(runs/r22_release_1_3.rst): `make signoff CPUS=0-6 THREADS=7` from a clean
+checkout of that commit with an empty HOME. It built all three configurations
+to GDS, the timing ECO included, each to the last byte of its earlier DEF
+(`chan` run 14's, `chan_1188` run 19's, `chan_lp` run 21's,
+runs/r21_low_power.rst). `chan` and `chan_lp` ended in **SIGNOFF PASS** with
+their earlier figures, so runs/signoff.csv did not move, and wrote and read
+back their hand-off views and passed every one of the project's own checks.
+Two things are still open on this release: `chan_1188`'s sign-off in run 22
+had not finished when this was written (every check so far had passed), and
+the make steps ended in failure because the copy of each power breakdown into
+a checks folder that a clean build had not made yet failed after the
+breakdown had passed. Commit 4e7eba4 mends the copy; a clean `make signoff`
+with it, to exit 0 for all three, is still to be run. `chan_1188`'s figures
+below are release 1.2's (run 19).
+
+Changes since release 1.2:
+
+- The configuration `chan_lp`: the released RTL with the patch in `eco/`,
+  which make applies to a copy under `build/rtl_lp/`. An ICGx8DC gate in a
+  wrapper of its own (`chan_macro_clock_gate`) stands in front of each of the
+  29 clock pins of the 16 SRAMs whose ports idle, opened by that port's
+  enable, or by scan_en, which now reaches every unit that holds SRAMs. The
+  IFFT's two register files are enabled on every cycle and stay ungated. Its
+  own constraints (the released ones, read unchanged), flow settings, sign-off
+  configuration (signoff/chan_lp.toml, with the locked
+  signoff/chan_lp.limits.toml) and hand-off views (`build/flow/handoff_lp/`).
+- The clock scripts find each SRAM clock gate by query, take its clock pin off
+  the network before the tree and stand it where the released block has the
+  pin's buffer. The released layouts come out as before.
+- New measurements: power by class, unit and SRAM with each SRAM port's enable
+  duty (`scripts/power_breakdown.py`, after each sign-off), insertion and
+  enable slack of every SRAM clock pin (`make macro-clocks`), a bound on gates
+  for register groups (`scripts/gating_estimate.py`) and a power recovery
+  experiment on the routed design (`make recover-experiment GRADE=chan_lp`).
+  The four-state reset simulation checks every gate's enable and gated clock.
+- `make signoff` takes all three configurations, the low-power one on cores of
+  its own beside the released grades, and `make ci` runs in three lanes.
+- The documents say which part of each power figure rests on the SRAMs'
+  views: 27 mW of the released block's SRAM power is the requirement's 1.5 mW
+  per SRAM, which sign-off adds, not the views.
+
+| Target | Limit | `chan`, 1.0625 GHz (run 14) | `chan_1188`, 1.1875 GHz (run 19) | `chan_lp`, 1.0625 GHz (runs 21 and 22) |
+|---|---|---|---|---|
+| Power at the sustained workload | `chan_lp`: ≤ 100 mW | 141.9 mW | 158.4 mW | 89.2 mW |
+| Throughput, sustained workload | ≤ 1,024 clk_core cycles per block | 1,024 | 1,024 | 1,024 |
+| Setup at SS, both modes | ≥ 0 | +57.8 ps | +45.1 ps | +43.3 ps |
+| Hold at SS and FF, both modes | ≥ 0 | +5.5 ps at FF (shift), +6.1 ps (func) | +3.2 ps at FF (shift), +9.4 ps (func) | +5.0 ps at FF (shift), +7.2 ps (func) |
+| Die area | goal ≤ 36,000 µm² | 230.31 × 154.98 µm (35,693 µm²) | the same | the same |
+| Starting utilization, local density | 54%, < 65% | 54.8%, 60.1% | 55.3%, 60.8% | 54.7%, 58.8% |
+| Insertion delay clk_core / clk_div2 / clk_div4, SS | ≤ 350 / 420 / 420 ps | 330.6 / 329.1 / 369.6 ps | 297.7 / 288.4 / 336.2 ps | 339.9 / 345.9 / 365.5 ps |
+| Skew within domains / at crossings, SS | ≤ 80 ps | 30.8 / 41.7 ps at most | 33.7 / 31.0 ps at most | 48.8 / 53.0 ps at most |
+| Six clock pairs, SS and FF | ≥ 0 | all met, worst hold 21.4 ps at FF | all met, worst hold 17.2 ps at FF | all met, worst hold 21.0 ps at FF |
+| SLVT share | ≤ 35% | 0.81% of 70,634 cells | 1.34% of 73,000 cells | 1.14% of 71,710 cells |
+| Static IR drop, block share | ≤ 1% (7 mV) per rail | 6.18 mV VDD, 6.59 mV VSS | 5.82 mV VDD, 5.93 mV VSS | 5.53 mV VDD, 6.47 mV VSS |
+| Equivalence, netlist to RTL | proved | pass; 765 of 47,268 compare points rest on 20,000 random cycles | pass; 770 of 47,267 compare points rest on 20,000 random cycles | pass; 756 of 47,297 rest on 20,000 random cycles; the placed netlist proved equal to the patched RTL by the project's own job |
+| Equivalence, final to synthesized netlist | proved | pass, every point proved | pass, every point proved | pass, every point proved |
+| DRC | no class of error beyond a stock block's | pass; 77 of 384 windows, 75,096 markers in 12 stock-block rules not judged | pass; 77 of 384 windows, 92,350 markers in 14 stock-block rules not judged | pass; 77 of 384 windows, 75,288 markers in 13 stock-block rules not judged |
+| LVS | clean | pass; metal and vias traced to the cells' pins, no device extraction | the same | the same |
+| Clock-domain crossings | clean | pass | pass | pass |
+| Bench on RTL, gate-level simulation on both netlists | 12 runs pass | pass, 24 of 24 at gate level | pass, 24 of 24 at gate level | pass on the patched RTL, 24 of 24 at gate level |
+| Review faults W1, W4, W5, W7, W10 | each caught | 5 of 5 caught | planted by `chan` only (same RTL) | planted by `chan` only (the patch leaves the timing loop as it is) |
+| Coverage | ≥ 90% lines and branches | 98.8% lines, 96.9% branches | the same | the same, on the patched RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Liberty model against the flat layout, SS and FF | within 2 ps | within 0.3 ps | within 0.3 ps | within 0.4 ps |
+| Scan shift, four-state reset | every chain, no unknown control output | pass, 16 chains | pass, 16 chains | pass, 16 chains; every SRAM gate's enable and gated clock known |
+
+Power at the sustained workload by part, in mW, from sign-off (the SRAMs'
+views are typical only, so every figure that rests on them is an estimate):
+
+| Part | `chan` (run 14) | `chan_1188` (run 19) | `chan_lp` (runs 21 and 22) |
+|---|---|---|---|
+| Standard cells: clock / sequential / combinational | 7.1 / 18.1 / 7.2 | 8.0 / 20.1 / 8.1 | 6.8 / 18.1 / 7.2 |
+| SRAMs, from their views | 82.5 | 92.0 | 30.1 |
+| SRAMs, added by sign-off (1.5 mW each, 1.68 in the grade) | 27.0 | 30.2 | 27.0 |
+| Total | 141.9 | 158.4 | 89.2 |
+
+The views charge an SRAM clock edge whose port is disabled like an access, so
+on silicon the released block draws less and the gates save less than the
+52.4 mW that these figures show (doc/plan.rst, "Low-power configuration").
 
 ## Release 1.2
 
@@ -46,34 +131,7 @@ Changes since release 1.1:
 - The Makefile builds the grade named by `GRADE` (default `chan`); `make ci`
   and `make signoff` take both.
 
-| Target | Limit | `chan`, 1.0625 GHz (run 14) | `chan_1188`, 1.1875 GHz (run 19) |
-|---|---|---|---|
-| Throughput, sustained workload | ≤ 1,024 clk_core cycles per block | 1,024 | 1,024 |
-| Setup at SS, both modes | ≥ 0 | +57.8 ps | +45.1 ps |
-| Hold at SS and FF, both modes | ≥ 0 | +5.5 ps at FF (shift), +6.1 ps (func) | +3.2 ps at FF (shift), +9.4 ps (func) |
-| Die area | goal ≤ 36,000 µm² | 230.31 × 154.98 µm (35,693 µm²) | the same |
-| Starting utilization, local density | 54%, < 65% | 54.8%, 60.1% | 55.3%, 60.8% |
-| Insertion delay clk_core / clk_div2 / clk_div4, SS | ≤ 350 / 420 / 420 ps | 330.6 / 329.1 / 369.6 ps | 297.7 / 288.4 / 336.2 ps |
-| Skew within domains / at crossings, SS | ≤ 80 ps | 30.8 / 41.7 ps at most | 33.7 / 31.0 ps at most |
-| Six clock pairs, SS and FF | ≥ 0 | all met, worst hold 21.4 ps at FF | all met, worst hold 17.2 ps at FF |
-| SLVT share | ≤ 35% | 0.81% of 70,634 cells | 1.34% of 73,000 cells |
-| Static IR drop, block share | ≤ 1% (7 mV) per rail | 6.18 mV VDD, 6.59 mV VSS | 5.82 mV VDD, 5.93 mV VSS |
-| Equivalence, netlist to RTL | proved | pass; 765 of 47,268 compare points rest on 20,000 random cycles | pass; 770 of 47,267 compare points rest on 20,000 random cycles |
-| Equivalence, final to synthesized netlist | proved | pass, every point proved | pass, every point proved |
-| DRC | no class of error beyond a stock block's | pass; 77 of 384 windows, 75,096 markers in 12 stock-block rules not judged | pass; 77 of 384 windows, 92,350 markers in 14 stock-block rules not judged |
-| LVS | clean | pass; metal and vias traced to the cells' pins, no device extraction | the same |
-| Clock-domain crossings | clean | pass | pass |
-| Bench on RTL, gate-level simulation on both netlists | 12 runs pass | pass, 24 of 24 at gate level | pass, 24 of 24 at gate level |
-| Review faults W1, W4, W5, W7, W10 | each caught | 5 of 5 caught | planted by `chan` only (same RTL) |
-| Coverage | ≥ 90% lines and branches | 98.8% lines, 96.9% branches | the same |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Liberty model against the flat layout, SS and FF | within 2 ps | within 0.3 ps | within 0.3 ps |
-| Scan shift, four-state reset | every chain, no unknown control output | pass, 16 chains | pass, 16 chains |
-
-Power at the sustained workload is 141.9 mW for `chan` and 158.4 mW for
-`chan_1188`, of which the SRAMs' Liberty views give 109.5 and 122.2 mW
-(estimates, from typical-only views). The figures of `chan` are run 14's,
-which run 19 repeated.
+Its targets stand in the table above.
 
 ## RTL freeze
 
@@ -84,15 +142,18 @@ a symbol repeated or lost at each wrap of the timing delay, which the window
 adjustment now fixes (doc/plan.rst, doc/design_review.rst). From e03e57d on, an
 RTL change needs a reason from a report, a review or a failing test, and goes
 in as an ECO with its own sign-off configuration. Releases 1.1 and 1.2 needed
-none.
+none. Release 1.3's configuration `chan_lp` changes the RTL by the patch in
+`eco/`, which make applies to a copy; the released RTL is not edited, and the
+patch was read by a reviewer who had no part in it (doc/design_review.rst).
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst) and interface (doc/interface.rst) with
 the window adjustment and its review, the RTL at full size, the testbench with
-coverage and mutants in CI, the constraints by mode for both grades, the flow
-from synthesis to GDS with its timing ECO on the routed database, the hand-off
-views of both grades and their read-back against the flat timing, the
+coverage and mutants in CI, the constraints by mode for all three
+configurations, the flow from synthesis to GDS with its timing ECO on the
+routed database, the low-power configuration within its 100 mW budget, the
+hand-off views of all three and their read-back against the flat timing, the
 integration notes (doc/integration.rst), every case of the design review with
 its bench run or layout run (doc/design_review.rst), and the project's own
 checks, each of which is seen to refuse a bad input (`make checks-cases`).
@@ -109,9 +170,19 @@ Open or weak:
   block a 15 ps margin bought 2.7 ps for 965 buffers (run 10), so neither
   grade takes it.
 - The IR drop leaves 0.41 mV of the 7 mV share on VSS and 0.82 mV on VDD in
-  `chan`, and about 1.1 mV on each rail in `chan_1188`.
-- Four mutants survive (the bars are met); runs/r11_release.rst gives for each
-  why no port shows it. None was proved equivalent by the mutant check itself.
+  `chan`, about 1.1 mV on each rail in `chan_1188`, and 0.53 mV on VSS in
+  `chan_lp`, which keeps the released grid and the 1.5 mW per SRAM.
+- `chan_lp`'s clk_core insertion keeps 10.1 ps under its 350 ps cap (at an FFT
+  flop), against 19.4 ps in the released layout, and its worst skew at the
+  crossing registers is 53.0 ps of 80.
+- Four mutants survive in `chan` and `chan_1188`, three in `chan_lp` (the bars
+  are met); runs/r11_release.rst gives for each why no port shows it. None was
+  proved equivalent by the mutant check itself.
+- `chan_lp`'s saving rests on the SRAMs' views, which charge a disabled edge
+  like an access; on silicon it is smaller. Of the smaller levers none is
+  kept: downsizing after routing gained 0.08 mW, and gates on register groups
+  (at most 1.94 mW) and a leaner clock tree were bounded but not tried
+  (runs/r21_low_power.rst).
 - The SRAMs' timing and power come from typical-only Liberty views, so every
   figure that rests on them is an estimate. Their power is 3 to 5.9 mW each,
   not the 1.5 mW that the requirements assume, and the grids were sized for it.
@@ -123,9 +194,17 @@ Open or weak:
   insertion delays lean long, and their hold figures at FF a few ps high.
 - DRC, LVS and the netlist-to-RTL equivalence leave out what the targets table
   says beside them.
+- Release 1.3's clean-checkout run (run 22) signed off `chan` and `chan_lp`;
+  `chan_1188`'s sign-off had not finished when this landed, and the run's make
+  steps failed on the defect that commit 4e7eba4 mends. A clean `make signoff`
+  with the fix is still to be made. With its two lanes the
+  release peaked at 34.7 GB, and `chan`'s faults step alone takes about 35 GB
+  for a few minutes, so on a 48 GB machine nothing else may run beside it
+  (run 22).
 - The review faults are planted by the released configuration only, since the
-  grade shares its RTL and bench; CI runs the bench, coverage and mutants once,
-  in the released configuration, for the same reason.
+  grade shares its RTL and the low-power patch leaves the timing loop as it
+  is; CI runs coverage and mutants in the released configuration only, and
+  the bench on both RTLs.
 
 ## Using it
 
@@ -136,11 +215,12 @@ simulation and equivalence tools named in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: bench, coverage and mutants on the RTL, and for each grade the flow through placement, equivalence, early sign-off and the floorplan check (the two halves side by side on a machine of 15 cores or more) |
-| `make place GRADE=chan_1188` | synthesis, floorplan and placement of one grade (`chan` by default) |
+| `make ci` | the landing test: bench, coverage and mutants on the released RTL, the bench on the patched RTL, and for each configuration the flow through placement, equivalence, early sign-off and the floorplan check (in three lanes side by side on a machine of 15 cores or more) |
+| `make place GRADE=chan_lp` | synthesis, floorplan and placement of one configuration (`chan` by default; `chan_1188`, `chan_lp`) |
 | `make eco GRADE=...` | routing, then the timing ECO on the routed database |
-| `make signoff` | both grades to GDS, the whole sign-off, the hand-off views read back, and the project's own checks |
-| `make hold-margins`, `make spef-compare` | measurements for the run records: hold endpoints under each margin at FF, and two extractions' parasitics side by side |
-| `make handoff GRADE=...` | the hand-off views under `build/flow/handoff/` or `build/flow/handoff_1188/` (doc/integration.rst lists them) |
+| `make signoff` | all three configurations to GDS, the whole sign-off, the hand-off views read back, and the project's own checks |
+| `make hold-margins`, `make spef-compare`, `make macro-clocks` | measurements for the run records: hold endpoints under each margin at FF, two extractions' parasitics side by side, and each SRAM clock pin's insertion and gate |
+| `make recover-experiment GRADE=chan_lp` | the power recovery lever on a copy of the routed design, with sign-off's power and timing on it |
+| `make handoff GRADE=...` | the hand-off views under `build/flow/handoff/`, `build/flow/handoff_1188/` or `build/flow/handoff_lp/` (doc/integration.rst lists them) |
 
 Build output goes to `build/`.
