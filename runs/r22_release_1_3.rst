@@ -5,15 +5,13 @@ Commit 0beff5c was cloned into an empty folder and built with ``make signoff
 CPUS=0-6 THREADS=7`` and an empty HOME. On this machine of 15 cores the
 target ran ``chan`` and then ``chan_1188`` on cores 0 to 6, and ``chan_lp``
 beside them on cores 8 to 14, each at 7 threads. All three built to GDS, the
-timing ECO included. ``chan`` and ``chan_lp`` ended in **SIGNOFF PASS**,
-their hand-off views were written and read back, and every own check and
-every refusal of ``checks-cases`` passed. ``chan_1188``'s sign-off was still
-running when this record was written, with every check so far passed (slack,
-electrical, crossings, LVS and the others up to 977 s); its verdict is not
-part of this record.
+timing ECO included, and all three ended in **SIGNOFF PASS** with their
+earlier figures. Their hand-off views were written and read back (within
+0.3 ps of the flat timing for the released grades, 0.4 ps for ``chan_lp``),
+and every own check and every refusal of ``checks-cases`` passed. The run
+ended at 09:10 with exit 2, for the reason below.
 
-``chan``'s and ``chan_lp``'s steps failed all the same, and so the run can't
-end in exit 0. After each sign-off the power
+Each configuration's step failed all the same. After each sign-off the power
 breakdown printed its tables and passed, but the copy that ``tee`` writes to
 ``build/checks*/power.txt`` failed, because in a clean build that folder is
 made only by the checks that come after it, and the step's status with it.
@@ -30,7 +28,7 @@ Layouts
 ``chan`` rebuilt run 14's layout and ``chan_lp`` run 21's, DEF for DEF
 (sha256 1507f71dd0b00cc3... and a6fe1039b682ca0c...), and ``chan_1188``
 rebuilt run 19's (bfa139f497a3c53f...). ``--record`` left runs/signoff.csv as
-it was for ``chan`` and ``chan_lp``. The clock scripts changed for the low-power
+it was for all three. The clock scripts changed for the low-power
 configuration's gates since release 1.2; the released grades take none of the
 new branches, and their layouts show it.
 
@@ -60,8 +58,10 @@ Sign-off
       wire_length_um=3.8466e+05 power_mw=89.234 period_ns=0.94118 setup_slack_ns=0.04334 hold_slack_ns=0.00502
     SIGNOFF PASS chan_lp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every figure of both equals its earlier run's: run 14 for ``chan`` and
-run 21 for ``chan_lp``
+``chan_1188`` ended with ``SIGNOFF PASS chan_1188: 27 passed`` and run 19's
+figures (power_mw=158.41, setup_slack_ns=0.045099, hold_slack_ns=0.003184).
+Every figure of each configuration equals its earlier run's: run 14 for
+``chan``, run 19 for ``chan_1188`` and run 21 for ``chan_lp``
 (runs/r21_low_power.rst has ``chan_lp``'s own checks, which this run
 repeated: insertion 339.9 / 345.9 / 365.5 ps at SS, the 29 gates' enables and
 gated clocks known after reset on the RTL and the routed netlist, 16 chains

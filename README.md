@@ -23,16 +23,13 @@ and 1.2, at commit 0beff5c. Its release run is run 22
 checkout of that commit with an empty HOME. It built all three configurations
 to GDS, the timing ECO included, each to the last byte of its earlier DEF
 (`chan` run 14's, `chan_1188` run 19's, `chan_lp` run 21's,
-runs/r21_low_power.rst). `chan` and `chan_lp` ended in **SIGNOFF PASS** with
-their earlier figures, so runs/signoff.csv did not move, and wrote and read
-back their hand-off views and passed every one of the project's own checks.
-Two things are still open on this release: `chan_1188`'s sign-off in run 22
-had not finished when this was written (every check so far had passed), and
-the make steps ended in failure because the copy of each power breakdown into
-a checks folder that a clean build had not made yet failed after the
-breakdown had passed. Commit 4e7eba4 mends the copy; a clean `make signoff`
-with it, to exit 0 for all three, is still to be run. `chan_1188`'s figures
-below are release 1.2's (run 19).
+runs/r21_low_power.rst). All three ended in **SIGNOFF PASS** with their
+earlier figures, so runs/signoff.csv did not move, wrote and read back their
+hand-off views and passed every one of the project's own checks. The make
+steps still ended in failure (exit 2): the copy of each power breakdown into a
+checks folder that a clean build had not made yet failed after the breakdown
+had passed. Commit 4e7eba4 mends the copy; a clean `make signoff` with it, to
+exit 0, is still to be run.
 
 Changes since release 1.2:
 
@@ -194,10 +191,9 @@ Open or weak:
   insertion delays lean long, and their hold figures at FF a few ps high.
 - DRC, LVS and the netlist-to-RTL equivalence leave out what the targets table
   says beside them.
-- Release 1.3's clean-checkout run (run 22) signed off `chan` and `chan_lp`;
-  `chan_1188`'s sign-off had not finished when this landed, and the run's make
-  steps failed on the defect that commit 4e7eba4 mends. A clean `make signoff`
-  with the fix is still to be made. With its two lanes the
+- Release 1.3's clean-checkout run (run 22) signed off all three, but its
+  make steps failed on the defect that commit 4e7eba4 mends. A clean `make
+  signoff` with the fix, to exit 0, is still to be made. With its two lanes the
   release peaked at 34.7 GB, and `chan`'s faults step alone takes about 35 GB
   for a few minutes, so on a 48 GB machine nothing else may run beside it
   (run 22).
