@@ -52,7 +52,12 @@ as 5.5 ps in shift, at the head of a scan chain against the scan_in budget, and
 6.1 ps in func (runs 14 and 20); the grade's figures are 3.2 and 9.4 ps. The
 block's layout was repaired on an extraction that reads these ends a few ps
 better than sign-off's (runs/r20_signoff_again.rst), so a top that times the
-block flat with its own extraction should judge these ends again at FF.
+block flat with its own extraction should judge these ends again at FF. The
+sign-off tool's notes on closing (section "asap7, at 20,000 cells and more")
+record flat timing of a top reading hold inside a block 4 to 6 ps worse than
+the block alone. The margins above are of that size, so at the top these ends
+may fail hold at FF and need the top's own hold repair; the block was not
+timed inside a top here.
 
 Outline, pins and layers
 ------------------------

@@ -15,8 +15,9 @@ Each configuration's step failed all the same. After each sign-off the power
 breakdown printed its tables and passed, but the copy that ``tee`` writes to
 ``build/checks*/power.txt`` failed, because in a clean build that folder is
 made only by the checks that come after it, and the step's status with it.
-Commit 4e7eba4 makes the folder first. It changes no result, and the release
-was not run again with it.
+Commit 4e7eba4 makes the folder first. It changes no result. Run 23
+(runs/r23_release_1_3.rst) ran the release again with it, from a clean
+checkout of commit 797b21c, and its make steps ended without error.
 
 The clone stood where no locked files lie beside it, so sign-off's lock
 check had nothing to compare (N/A); ``signoff lock`` in the working tree at

@@ -18,18 +18,19 @@ with clock gates on its SRAM clock pins, which draws 89.2 mW against 141.9 mW.
 ## Release 1.3
 
 Release 1.3 adds the low-power configuration `chan_lp` beside releases 1.1
-and 1.2, at commit 0beff5c. Its release run is run 22
-(runs/r22_release_1_3.rst): `make signoff CPUS=0-6 THREADS=7` from a clean
-checkout of that commit with an empty HOME. It built all three configurations
-to GDS, the timing ECO included, each to the last byte of its earlier DEF
-(`chan` run 14's, `chan_1188` run 19's, `chan_lp` run 21's,
-runs/r21_low_power.rst). All three ended in **SIGNOFF PASS** with their
-earlier figures, so runs/signoff.csv did not move, wrote and read back their
-hand-off views and passed every one of the project's own checks. The make
-steps still ended in failure (exit 2): the copy of each power breakdown into a
-checks folder that a clean build had not made yet failed after the breakdown
-had passed. Commit 4e7eba4 mends the copy; a clean `make signoff` with it, to
-exit 0, is still to be run.
+and 1.2, at commit 797b21c. Its release run is run 23
+(runs/r23_release_1_3.rst): `make signoff CPUS=0-6 THREADS=7` from a clean
+checkout of that commit with an empty HOME, which exited without error after
+202 minutes. It built all three configurations to GDS, the timing ECO
+included, each to the last byte of its earlier DEF (`chan` run 14's,
+`chan_1188` run 19's, `chan_lp` run 21's, runs/r21_low_power.rst). All three
+ended in **SIGNOFF PASS** with their earlier figures and sign-off's lock
+check passed, so runs/signoff.csv did not move; each wrote and read back its
+hand-off views and passed every one of the project's own checks. Release
+1.3's first commit, 0beff5c, signed off the same way in run 22
+(runs/r22_release_1_3.rst), but its make steps failed after sign-off on a
+missing checks folder; commit 4e7eba4 mends that, and nothing else that the
+build reads changed since 0beff5c.
 
 Changes since release 1.2:
 
@@ -57,7 +58,7 @@ Changes since release 1.2:
   views: 27 mW of the released block's SRAM power is the requirement's 1.5 mW
   per SRAM, which sign-off adds, not the views.
 
-| Target | Limit | `chan`, 1.0625 GHz (run 14) | `chan_1188`, 1.1875 GHz (run 19) | `chan_lp`, 1.0625 GHz (runs 21 and 22) |
+| Target | Limit | `chan`, 1.0625 GHz (run 14) | `chan_1188`, 1.1875 GHz (run 19) | `chan_lp`, 1.0625 GHz (run 21, repeated by runs 22 and 23) |
 |---|---|---|---|---|
 | Power at the sustained workload | `chan_lp`: ≤ 100 mW | 141.9 mW | 158.4 mW | 89.2 mW |
 | Throughput, sustained workload | ≤ 1,024 clk_core cycles per block | 1,024 | 1,024 | 1,024 |
@@ -85,7 +86,7 @@ Changes since release 1.2:
 Power at the sustained workload by part, in mW, from sign-off (the SRAMs'
 views are typical only, so every figure that rests on them is an estimate):
 
-| Part | `chan` (run 14) | `chan_1188` (run 19) | `chan_lp` (runs 21 and 22) |
+| Part | `chan` (run 14) | `chan_1188` (run 19) | `chan_lp` (runs 21 to 23) |
 |---|---|---|---|
 | Standard cells: clock / sequential / combinational | 7.1 / 18.1 / 7.2 | 8.0 / 20.1 / 8.1 | 6.8 / 18.1 / 7.2 |
 | SRAMs, from their views | 82.5 | 92.0 | 30.1 |
@@ -191,12 +192,13 @@ Open or weak:
   insertion delays lean long, and their hold figures at FF a few ps high.
 - DRC, LVS and the netlist-to-RTL equivalence leave out what the targets table
   says beside them.
-- Release 1.3's clean-checkout run (run 22) signed off all three, but its
-  make steps failed on the defect that commit 4e7eba4 mends. A clean `make
-  signoff` with the fix, to exit 0, is still to be made. With its two lanes the
-  release peaked at 34.7 GB, and `chan`'s faults step alone takes about 35 GB
-  for a few minutes, so on a 48 GB machine nothing else may run beside it
-  (run 22).
+- The release's two lanes fit this machine's memory with little room:
+  `make signoff` peaked at 43.9 GB of 47 GB in run 23, when `chan`'s faults
+  step (five simulator models, about 35 GB) met `chan_lp`'s own checks, so
+  nothing else may run beside it on a machine of this size.
+- Hold at FF inside the block keeps 3.2 to 7.2 ps, which is of the size by
+  which a top's flat timing has been seen to read a block's hold worse than
+  the block alone (doc/integration.rst); the block was not timed inside a top.
 - The review faults are planted by the released configuration only, since the
   grade shares its RTL and the low-power patch leaves the timing loop as it
   is; CI runs coverage and mutants in the released configuration only, and
