@@ -93,6 +93,12 @@ suggested, and nothing else may run beside them.
 CI
 --
 
-CI was not run again for this record. The landing check of commit 797b21c
-ran the README's test command (``make ci``, all three lanes) on a clean
-checkout and passed in 1,052 s.
+The landing check of commit 797b21c ran the README's test command (``make
+ci``, all three lanes) on a clean checkout and passed in 1,052 s. After this
+record's documents were written, ``.ci/run`` ran on a clean clone of commit
+b68a981 (the same build files) with an empty HOME: all three lanes passed in
+840 s (14.0 minutes): the released bench with coverage and mutants on cores
+0 to 6, the released grades' flow through placement with the floorplan check,
+early sign-off and equivalence on 7 to 10, and ``chan_lp``'s bench on the
+patched RTL and the same layout checks on 11 to 14; each placed netlist was
+proved equal to its RTL (exit 0).
