@@ -4,10 +4,11 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 
 # Grades: chan is the released block at 1.0625 GHz, chan_1188 the 1.1875 GHz
-# grade and chan_lp the low-power configuration at 1.0625 GHz. Each has its own
+# grade, chan_lp the low-power configuration at 1.0625 GHz and chan_512 the
+# wideband derivative with a 512-point subband IFFT. Each has its own
 # constraints, flow settings, build folders and sign-off configuration; the
 # targets below build the one named by GRADE.
-GRADES := chan chan_1188 chan_lp
+GRADES := chan chan_1188 chan_lp chan_512
 GRADE ?= chan
 GRADE_SUFFIX := $(patsubst chan%,%,$(GRADE))
 FLOW_VARIANT := $(if $(GRADE_SUFFIX),$(patsubst _%,%,$(GRADE_SUFFIX)),base)
@@ -27,10 +28,10 @@ RESULTS := $(FLOW_DIR)/results/asap7/chan/$(FLOW_VARIANT)
 REPORTS := $(FLOW_DIR)/reports/asap7/chan/$(FLOW_VARIANT)
 STAMPS := $(FLOW_DIR)/$(if $(GRADE_SUFFIX),stamps$(GRADE_SUFFIX)/,)
 
-# The low-power configuration's RTL is the released RTL with the patch in
-# eco/ applied, in a copy under build/ that its design file names.
-DESIGN_JSON := $(if $(filter chan_lp,$(GRADE)),designs/chan_lp.json,design.json)
-PATCHED_RTL := $(if $(filter chan_lp,$(GRADE)),build/rtl_lp/patched.sha256)
+# The low-power configuration's and the derivative's RTL is the released RTL,
+# changed as below, in a copy under build/ that the design file names.
+DESIGN_JSON := $(if $(filter chan_lp chan_512,$(GRADE)),designs/$(GRADE).json,design.json)
+PATCHED_RTL := $(if $(filter chan_lp chan_512,$(GRADE)),build/rtl$(GRADE_SUFFIX)/patched.sha256)
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES := $(sort constraints/chan_func.sdc constraints/chan_shift.sdc constraints/chan_common.sdc \
 	$(FUNC_SDC) $(SHIFT_SDC) $(wildcard constraints/$(GRADE).sdc))
@@ -76,6 +77,23 @@ build/rtl_lp/patched.sha256: build/rtl_lp/inputs.sha256
 	cp -r rtl build/rtl_lp/rtl
 	patch -p1 -s -f --no-backup-if-mismatch -d build/rtl_lp < eco/chan_lp.patch
 	cd build/rtl_lp && sha256sum rtl/*.sv > patched.sha256
+
+# The derivative's RTL: the released files with the top's default size set to
+# 512 points, and the patches of eco/chan_512*.patch applied in name order.
+# The edit must change exactly one line, or the copy is refused.
+CHAN_512_PATCHES := $(sort $(wildcard eco/chan_512*.patch))
+
+build/rtl_512/inputs.sha256: FORCE
+	@$(call restamp,$(CHAN_512_PATCHES) $(wildcard rtl/*.sv))
+
+build/rtl_512/patched.sha256: build/rtl_512/inputs.sha256
+	rm -rf build/rtl_512/rtl
+	cp -r rtl build/rtl_512/rtl
+	sed -i 's/^\(  parameter int IFFT_MAX_POINTS = \)256$$/\1512/' build/rtl_512/rtl/chan.sv
+	test "$$(diff rtl/chan.sv build/rtl_512/rtl/chan.sv | grep -c '^>')" = 1
+	grep -qx '  parameter int IFFT_MAX_POINTS = 512' build/rtl_512/rtl/chan.sv
+	$(foreach patch,$(CHAN_512_PATCHES),patch -p1 -s -f --no-backup-if-mismatch -d build/rtl_512 < $(patch) &&) true
+	cd build/rtl_512 && sha256sum rtl/*.sv > patched.sha256
 
 # Synthesis
 synth: $(SYNTH_DIR)/chan.v
