@@ -21,7 +21,26 @@ makes that so.
   copied with the window count (the same edge), and the phase ramp takes the
   copy for the carrier's later slots of the pass. A carrier whose first slot
   the pass did not serve samples the live slope as before.
+- chan_phase_ramp: its comment on the slope capture, which no longer rests on
+  the loop's latency.
 
+diff -ruN a/rtl/chan_phase_ramp.sv b/rtl/chan_phase_ramp.sv
+--- a/rtl/chan_phase_ramp.sv	2026-12-24 15:25:20.605679244 +0000
++++ b/rtl/chan_phase_ramp.sv	2026-12-24 15:25:20.880368391 +0000
+@@ -31,9 +31,10 @@
+   end
+ 
+   // slope capture
+-  // The slope register belongs to clk_div4 and is sampled here only on load slots.
+-  // Loads fall inside the carrier's own slot range, where the timing loop leaves
+-  // the carrier's slope untouched, so every sample of one carrier agrees.
++  // The slope bus is sampled here only on load slots. Its slopes belong to
++  // clk_div4, and the weighting pass gives a carrier the copy that it took at
++  // the carrier's first slot, so every sample of one carrier agrees even where
++  // a loop update lands inside the carrier's slot range.
+   logic [23:0] slope_sample;
+   logic [23:0] step_early;
+   logic        load_product;
 diff -ruN a/rtl/chan_weight.sv b/rtl/chan_weight.sv
 --- a/rtl/chan_weight.sv	2026-12-24 15:05:18.544114199 +0000
 +++ b/rtl/chan_weight.sv	2026-12-24 15:05:18.888095479 +0000
