@@ -340,31 +340,55 @@ ci-layout-grade: place check-floorplan early equiv
 # the whole sign-off with its figures recorded in runs/signoff.csv, the hand-off
 # views read back, and the project's own checks and worst paths on the routed
 # design. A failing step does not stop the others, nor the other grade.
-.PHONY: signoff signoff-grade
+.PHONY: signoff signoff-grade signoff-steps
 
 FINAL_CHECKS := CLOCK_DESIGN=$(RESULTS)/6_final.odb CLOCK_SPEF_SS=$(RESULTS)/6_final.spef \
 	CLOCK_SPEF_FF=$(RESULTS)/6_final.spef SCAN_NETLIST=$(CHECKS_DIR)/netlist/6_final.v \
 	RESET_NETLIST=$(CHECKS_DIR)/netlist/6_final.v
 
-# On 15 cores or more the low-power configuration runs beside the released
-# grades, on cores 8 to 14 at the release's 7 threads, with its log printed
-# at the end; elsewhere the three run one after the other.
+# On 15 cores or more two lanes run side by side, each at the release's 7
+# threads: the released grades on cores 0 to 6, and the low-power
+# configuration and the wideband derivative on cores 8 to 14, whose log is
+# printed at the end. Elsewhere the four run one after the other. The steps
+# after each layout take a lock: chan's sign-off, whose faults step holds about
+# 35 GB, takes it alone, and the others share it, so nothing but a layout runs
+# beside chan's sign-off. Each configuration's peak memory is sampled into
+# build/signoff-memory.log.
+RELEASE_LANES := chan:chan_1188:0-6 chan_lp:chan_512:8-14
+SIGNOFF_LOCK := build/signoff.lock
+
 signoff:
-ifeq ($(CI_SPLIT),yes)
-	@mkdir -p build; status=0; \
-	$(MAKE) --no-print-directory GRADE=chan_lp signoff-grade CPUS=8-14 THREADS=7 > build/signoff-chan_lp.log 2>&1 & lp=$$!; \
-	$(foreach grade,$(filter-out chan_lp,$(GRADES)),$(MAKE) --no-print-directory GRADE=$(grade) signoff-grade || status=1;) \
-	wait $$lp || status=1; \
-	cat build/signoff-chan_lp.log; \
-	exit $$status
-else
+	@mkdir -p build; rm -f build/signoff-memory.log; \
+	$(PYTHON) scripts/memory_by_grade.py build/signoff-memory.log & memory=$$!; \
 	status=0; \
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) signoff-grade || status=1;) \
+	if [ "$(CI_SPLIT)" = yes ]; then \
+		pids=""; \
+		for lane in $(RELEASE_LANES); do \
+			IFS=: read -r first second cpus <<< "$$lane"; \
+			( failed=0; \
+			for grade in $$first $$second; do \
+				$(MAKE) --no-print-directory GRADE=$$grade signoff-grade CPUS=$$cpus THREADS=7 \
+					> build/signoff-$$grade.log 2>&1 || failed=1; \
+			done; \
+			exit $$failed ) & pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
+		for grade in $(GRADES); do cat build/signoff-$$grade.log; done; \
+	else \
+		for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; done; \
+	fi; \
+	kill $$memory; wait $$memory || status=1; \
+	grep '^MEMORY\|^RELEASE' build/signoff-memory.log build/signoff-*.log; \
 	exit $$status
-endif
 
 signoff-grade: final images $(PATCHED_RTL)
+	@echo "RELEASE $(GRADE) layout done at $$(date -u '+%H:%M:%S')"
 	mkdir -p $(CHECKS_DIR)
+	flock $(if $(filter chan,$(GRADE)),-x,-s) $(SIGNOFF_LOCK) $(MAKE) --no-print-directory signoff-steps
+	@echo "RELEASE $(GRADE) finished at $$(date -u '+%H:%M:%S')"
+
+signoff-steps:
+	@echo "RELEASE $(GRADE) sign-off started at $$(date -u '+%H:%M:%S')"
 	status=0; \
 	$(PINNED) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(PYTHON) scripts/power_breakdown.py build/signoff/$(GRADE) $(SIGNOFF_CONFIG) | tee $(CHECKS_DIR)/power.txt || status=1; \
