@@ -1,12 +1,31 @@
 // Bit-exact reference model of the channelizer, block by block
 package chan_model_pkg;
 
+  // The largest subband IFFT, from the configuration's design file; the
+  // released size where none is set
+`ifdef CHAN_IFFT_MAX_POINTS
+  localparam int IFFT_MAX_POINTS = `CHAN_IFFT_MAX_POINTS;
+`else
   localparam int IFFT_MAX_POINTS = 256;
+`endif
   localparam int FFT_POINTS = 1024;
   localparam int HOP = 512;
   localparam int SLOTS = 1024;
   localparam int CARRIERS = 8;
   localparam int WEIGHT_WORDS = 256;
+
+  // Slope hold at 512 points. A carrier's slope is stored LOOP_DELAY clk_core cycles after the
+  // end of its east port time, which starts once its last slot has passed and the carriers
+  // before it have gone out; the delay is fitted to the 512-point RTL. A first slot closer to
+  // the store than HOLD_UNSURE cycles keeps both outcomes, since the clk_div4 phase of the pass
+  // moves the store by up to two cycles.
+  localparam bit SLOPE_HOLD = IFFT_MAX_POINTS >= 512;
+  localparam int LOOP_DELAY = 572;
+  localparam int HOLD_UNSURE = 4;
+
+  // the largest net move down of a start slot over two blocks that keeps every carrier's update
+  // in time for its first slot in block b+2, also after an extra beat of the carrier in block b
+  localparam int MOVE_BOUND = SLOPE_HOLD ? 432 : SLOTS - 16;
 
   // register map
   localparam int ADDR_WEIGHT_END = 'h200;
@@ -72,7 +91,8 @@ package chan_model_pkg;
   } scheduled_write_t;
 
   // how one pass served one carrier: slope, +1 extra beat, -1 beat left out, 0 as normal, the
-  // loop enable, and +1 or -1 where the block's loop update wrapped
+  // loop enable, and +1 or -1 where the block's loop update wrapped; the block whose loop update
+  // gave the slope and window count, and whether the pass held an earlier pair
   typedef struct packed {
     int block;
     int carrier;
@@ -81,6 +101,9 @@ package chan_model_pkg;
     bit lost;
     bit loop_enable;
     int wrap;
+    int pair_block;
+    bit held;
+    int next_slope;
   } carrier_pass_t;
 
   // arithmetic helpers
@@ -201,6 +224,7 @@ package chan_model_pkg;
   class chan_sample_store;
     int sample_i[$];
     int sample_q[$];
+    longint complete_edge[$];
 
     function void push(int value_i, int value_q);
       sample_i.push_back(value_i);
@@ -209,6 +233,17 @@ package chan_model_pkg;
 
     function int count();
       return sample_i.size();
+    endfunction
+
+    // the clk_core edge of each block's last sample
+    function void mark_complete(longint edge_index);
+      complete_edge.push_back(edge_index);
+    endfunction
+
+    // cycles between the passes of two blocks, or the nominal spacing where not known
+    function int spacing(int block, int blocks);
+      if (block - blocks < 0 || block >= complete_edge.size()) return blocks * SLOTS;
+      return int'(complete_edge[block] - complete_edge[block - blocks]);
     endfunction
 
     // blocks whose 1,024 samples are all present
@@ -407,6 +442,17 @@ package chan_model_pkg;
     int window_stored [CARRIERS][2];
     int window_last [CARRIERS];
     int served_block [CARRIERS];
+
+    // the pair each parity held before its last store, which update each holds, when that
+    // update is stored (cycles from its own pass start), and the east port's reorder read
+    int slope_earlier [CARRIERS][2];
+    int window_earlier [CARRIERS][2];
+    int stored_block [CARRIERS][2];
+    int earlier_block [CARRIERS][2];
+    int stored_ready [CARRIERS][2];
+    int port_free;
+    int hold_forced [CARRIERS];
+    int used_slope;
     int wraps_up [CARRIERS];
     int wraps_down [CARRIERS];
     int mismatch;
@@ -468,6 +514,14 @@ package chan_model_pkg;
         window_stored[c][1] = 0;
         window_last[c] = 0;
         served_block[c] = -1;
+        for (int p = 0; p < 2; p++) begin
+          slope_earlier[c][p] = 0;
+          window_earlier[c][p] = 0;
+          stored_block[c][p] = -1;
+          earlier_block[c][p] = -1;
+          stored_ready[c][p] = 0;
+        end
+        hold_forced[c] = -1;
         wraps_up[c] = 0;
         wraps_down[c] = 0;
         history[c].delete();
@@ -482,6 +536,7 @@ package chan_model_pkg;
       blocks_begun = 0;
       blocks_done = 0;
       block_open = 0;
+      port_free = 0;
       order.delete();
       next_carrier = 0;
       slots_used = 0;
@@ -681,7 +736,7 @@ package chan_model_pkg;
       bin = datapath.spectrum[(setting[c].centre + offset) & (FFT_POINTS - 1)];
       weighted.i = int'((longint'(bin.i) * weight) >>> 12);
       weighted.q = int'((longint'(bin.q) * weight) >>> 12);
-      step = longint'(slope[c][block % 2]) - (64'sd1 <<< 22);
+      step = longint'(used_slope) - (64'sd1 <<< 22);
       phase = longint'(offset) * step;
       if ((block % 2 == 1) && (setting[c].centre % 2 == 1)) phase = phase + (64'sd1 <<< 23);
       phase = phase & 64'hFF_FFFF;
@@ -689,7 +744,7 @@ package chan_model_pkg;
     endfunction
 
     // Gardner sum, loop filter, slope for block+2, lock and slips
-    function void loop_update(int block, int c, longint error_sum);
+    function void loop_update(int block, int c, longint error_sum, int ready);
       longint error;
       longint total;
       longint magnitude;
@@ -698,6 +753,13 @@ package chan_model_pkg;
       int direction;
       error = wrap_bits(error_sum >>> 16, 24);
       block_error[c] = int'(error);
+
+      // the pair this store replaces
+      slope_earlier[c][block % 2] = slope[c][block % 2];
+      window_earlier[c][block % 2] = window_stored[c][block % 2];
+      earlier_block[c][block % 2] = stored_block[c][block % 2];
+      stored_block[c][block % 2] = block;
+      stored_ready[c][block % 2] = ready;
 
       // loop off: the held delay's slope and the held count are still stored
       if (!setting[c].loop_enable) begin
@@ -748,6 +810,7 @@ package chan_model_pkg;
     function void begin_block();
       int block;
       block = blocks_begun;
+      port_free -= store.spacing(block, 1);
       apply_schedule(block, WRITE_REGISTER);
       if (!build_schedule() && fault == "")
         $sformat(fault, "block %0d: carrier ranges overlap, outside the specification", block);
@@ -769,6 +832,27 @@ package chan_model_pkg;
       blocks_done++;
     endfunction
 
+    // Whether carrier c's first slot in this block comes before its update of two blocks ago is
+    // stored, so that the pass holds the pair stored before it. Passes are as far apart as the
+    // blocks' last samples. Near the store time both outcomes are kept, in a twin.
+    function bit hold_pair(int block, int c);
+      int margin;
+      chan_model twin;
+      if (!SLOPE_HOLD || stored_block[c][block % 2] != block - 2) return 0;
+      if (hold_forced[c] >= 0) begin
+        hold_pair = hold_forced[c] == 1;
+        hold_forced[c] = -1;
+        return hold_pair;
+      end
+      margin = store.spacing(block, 2) + setting[c].start - stored_ready[c][block % 2];
+      if (margin >= HOLD_UNSURE) return 0;
+      if (margin <= -HOLD_UNSURE) return 1;
+      twin = fork_copy();
+      twin.hold_forced[c] = 1;
+      spawned.push_back(twin);
+      return 0;
+    endfunction
+
     // one carrier of the open block: weighting of its slots, IFFT, beats and loop update
     function void emit_carrier();
       int block;
@@ -784,19 +868,29 @@ package chan_model_pkg;
       cplx_t on_time;
       longint error_sum;
       int wraps_before;
+      int used_window;
+      int post;
+      bit held;
       block = blocks_begun - 1;
       c = order[next_carrier];
       apply_weight_writes(block, c);
       points = setting[c].points;
 
+      // slope and window count, taken together at the first slot
+      held = hold_pair(block, c);
+      used_slope = held ? slope_earlier[c][block % 2] : slope[c][block % 2];
+      used_window = held ? window_earlier[c][block % 2] : window_stored[c][block % 2];
+
       // window adjustment at the carrier's first slot, none where the pass before did not serve it
-      difference = (window_stored[c][block % 2] - window_last[c]) & 3;
+      difference = (used_window - window_last[c]) & 3;
       if (served_block[c] != block - 1) difference = 0;
-      window_last[c] = window_stored[c][block % 2];
+      window_last[c] = used_window;
       served_block[c] = block;
       room = setting[c].start >= 16 && slot_owner[setting[c].start - 1] < 0;
-      served = '{block: block, carrier: c, slope: slope[c][block % 2], adjust: 0, lost: 0,
-                 loop_enable: setting[c].loop_enable, wrap: 0};
+      served = '{block: block, carrier: c, slope: used_slope, adjust: 0, lost: 0,
+                 loop_enable: setting[c].loop_enable, wrap: 0,
+                 pair_block: held ? earlier_block[c][block % 2] : stored_block[c][block % 2],
+                 held: held, next_slope: 0};
       first_beat = 0;
       if (difference == 1 && room) begin
         first_beat = -1;
@@ -835,9 +929,15 @@ package chan_model_pkg;
         beat.follow = (n != first_beat);
         expected.push_back(beat);
       end
+      // east port time in slot order, one beat every fourth cycle
+      post = setting[c].start + points;
+      if (post > port_free) port_free = post;
+      port_free += 4 * (beats - first_beat);
+
       wraps_before = wraps_up[c] - wraps_down[c];
-      loop_update(block, c, error_sum);
+      loop_update(block, c, error_sum, port_free + LOOP_DELAY);
       passes[passes.size() - 1].wrap = wraps_up[c] - wraps_down[c] - wraps_before;
+      passes[passes.size() - 1].next_slope = slope[c][block % 2];
       history[c].push_back(loop_view(c));
       next_carrier++;
     endfunction
@@ -883,6 +983,10 @@ package chan_model_pkg;
         if (served_block[c] != other.served_block[c]) return 0;
         if (window_stored[c][0] != other.window_stored[c][0]) return 0;
         if (window_stored[c][1] != other.window_stored[c][1]) return 0;
+        if (SLOPE_HOLD && (slope_earlier[c] != other.slope_earlier[c] ||
+                           window_earlier[c] != other.window_earlier[c] ||
+                           stored_ready[c] != other.stored_ready[c]))
+          return 0;
         if (history[c].size() != other.history[c].size()) return 0;
       end
       return 1;

@@ -158,6 +158,8 @@ module chan_tb;
   bit strict_gaps;
   int strict_from_block;
   longint carrier0_first_edge[$];
+  int carrier0_beats;
+  int carrier0_beats_before[$];
   int beats_checked;
   bit record_beats;
   beat_t recorded[$];
@@ -314,7 +316,10 @@ module chan_tb;
       end
     end
     store.push(sample_i, sample_q);
-    if (store.count() >= FFT_POINTS && store.count() % HOP == 0) block_done_edge.push_back(edge_index);
+    if (store.count() >= FFT_POINTS && store.count() % HOP == 0) begin
+      block_done_edge.push_back(edge_index);
+      store.mark_complete(edge_index);
+    end
   endfunction
 
   // east port
@@ -391,7 +396,11 @@ module chan_tb;
       last_block = wanted.block;
       if (wanted.block + 1 > blocks_seen) blocks_seen = wanted.block + 1;
       if (wanted.last) carrier_updates[wanted.tag]++;
-      if (wanted.tag == 0 && wanted.first) carrier0_first_edge.push_back(edge_index);
+      if (wanted.tag == 0 && wanted.first) begin
+        carrier0_first_edge.push_back(edge_index);
+        carrier0_beats_before.push_back(carrier0_beats);
+      end
+      if (wanted.tag == 0) carrier0_beats++;
       if (record_beats) begin
         recorded.push_back(wanted);
         seen.block = wanted.block;
@@ -561,6 +570,15 @@ module chan_tb;
     commit_word(w, word, first_pass, last_pass);
     checker_hold--;
     drain_observed();
+  endtask
+
+  // a table word between blocks, which the next pass sees
+  task automatic write_weight_quiet(input int w, input bit [63:0] word);
+    if (!is_quiet) fail("a table word written as quiet in traffic");
+    reg_write(2 * w, word[31:0]);
+    reg_write(2 * w + 1, word[63:32]);
+    staging_low = word[31:0];
+    commit_word(w, word, store.complete_blocks(), store.complete_blocks());
   endtask
 
   // an odd write alone commits what the staging register holds
@@ -945,19 +963,28 @@ module chan_tb;
 
   // runs
 
-  // sustained full load: eight 128-point carriers with the loop on, and the block rate
+  // Sustained full load with the loop on, and the block rate: eight 128-point carriers, or with
+  // a 512-point IFFT a carrier of that size as carrier 0 in place of the first four
   task automatic run_workload();
     int centres [CARRIERS];
     longint spacing;
     int intervals;
+    int symbols;
+    real widest_mbaud;
     centres = '{60, 189, 317, 444, 571, 702, 829, 958};
-    for (int c = 0; c < CARRIERS; c++)
-      plan_carrier(c, 128, 128 * c, centres[c], 2600.0, 0.2 * c, 0.5, 1.0, 1);
+    if (IFFT_MAX_POINTS >= 512) begin
+      plan_carrier(0, 512, 0, 256, 2600.0, 0.5, 0.5, 1.0, 1);
+      for (int c = 1; c < 5; c++)
+        plan_carrier(c, 128, 384 + 128 * c, centres[c + 3], 2600.0, 0.2 * c, 0.5, 1.0, 1);
+    end else begin
+      for (int c = 0; c < CARRIERS; c++)
+        plan_carrier(c, 128, 128 * c, centres[c], 2600.0, 0.2 * c, 0.5, 1.0, 1);
+    end
     build_source();
     write_setting(ADDR_LOOP_GAIN, 32'h0000_0300);
     write_setting(ADDR_LOCK_LEVEL, 32'd20000);
     write_setting(ADDR_LOCK_BLOCKS, 32'd4);
-    for (int c = 0; c < CARRIERS; c++) load_weights(c);
+    for (int c = 0; c < CARRIERS; c++) if (plan_used[c]) load_weights(c);
     enable_planned();
     strict_gaps = 1;
     strict_from_block = 4;
@@ -972,10 +999,24 @@ module chan_tb;
     else $display("FIGURE block_cycles %0.2f", real'(spacing) / real'(intervals));
     if (spacing > 1024 * intervals)
       fail($sformatf("%0.2f clk_core cycles per block, more than 1,024", real'(spacing) / intervals));
+
+    // symbols of the widest carrier, one a beat, over the same blocks
+    if (IFFT_MAX_POINTS >= 512) begin
+      symbols = carrier0_beats_before[carrier0_beats_before.size() - 1] - carrier0_beats_before[2];
+      widest_mbaud = 1000.0 * real'(symbols) / (real'(spacing) * core_period);
+      $display("FIGURE widest_mbaud %0.2f", widest_mbaud);
+      if (widest_mbaud < 132.0)
+        fail($sformatf("the %0d-point carrier gave %0d symbols in %0d blocks, %0.2f Mbaud", plan_points[0],
+                       symbols, intervals, widest_mbaud));
+    end
   endtask
 
   // a 128-point carrier next to 16-point ones both ways, within and across block boundaries
   task automatic run_sizes();
+    if (IFFT_MAX_POINTS >= 512) begin
+      run_sizes_wide();
+      return;
+    end
     plan_carrier(0, 16, 0, 40, 3000.0, 0.4, 0.5, 1.0, 1);
     plan_carrier(1, 128, 16, 150, 5000.0, 1.3, 0.5, 1.0, 1);
     plan_carrier(2, 128, 144, 333, 5000.0, 0.7, 0.5, 1.0, 0);
@@ -1010,6 +1051,52 @@ module chan_tb;
     for (int w = 0; w < 32; w++) write_weight_word(w, plan_weight_word(1, w));
     write_desc(1, plan_desc(1, 1));
     wait_carrier_blocks(1, 18);
+    quiesce();
+    check_all_registers();
+  endtask
+
+  // With a 512-point IFFT: every size from 16 to 512 points, the 512-point carrier next to
+  // 16-point ones both ways, within and across block boundaries, and enabled descriptors of
+  // sizes 6 and 7 over the live carriers' slots, which the block treats as disabled. In the
+  // second part they are numbered below carriers 6 and 7, so a lookup that took them would
+  // take those carriers' slots.
+  task automatic run_sizes_wide();
+    plan_carrier(0, 16, 0, 40, 3000.0, 0.4, 0.5, 1.0, 1);
+    plan_carrier(1, 512, 16, 290, 4000.0, 1.3, 0.5, 1.0, 1);
+    plan_carrier(2, 16, 528, 560, 3000.0, 0.7, 0.5, 1.0, 0);
+    plan_carrier(3, 128, 560, 640, 5000.0, 1.9, 0.5, 1.0, 1);
+    plan_carrier(4, 64, 704, 730, 4000.0, 0.2, 0.5, 1.0, 1);
+    plan_carrier(5, 32, 768, 790, 3500.0, 1.1, 0.5, 1.0, 1);
+    plan_carrier(6, 16, 1008, 905, 3000.0, 1.6, 0.5, 1.0, 1);
+    build_source();
+    write_setting(ADDR_LOOP_GAIN, 32'h0000_1F01);
+    write_setting(ADDR_LOCK_LEVEL, 32'd8000);
+    write_setting(ADDR_LOCK_BLOCKS, 32'd2);
+    for (int c = 0; c < 7; c++) load_weights(c);
+    for (int c = 0; c < 7; c++) write_desc(c, plan_desc(c, 1));
+    write_desc(7, desc_word(1, 1, 6, 100, 0));
+    resume();
+    wait_carrier_blocks(0, 3);
+    write_desc(7, desc_word(1, 1, 7, 100, 0));
+    wait_carrier_blocks(0, 5);
+
+    // The 512-point carrier last, the 16-point one first in the next block. Carrier 6 moves
+    // below it, and descriptors 1 and 2 become sizes 6 and 7. The new weights go in between
+    // blocks, since they are half the table.
+    quiesce();
+    for (int c = 1; c < 8; c++) write_desc(c, 0);
+    for (int c = 1; c < 6; c++) plan_amplitude[c] = 0.0;
+    plan_carrier(7, 512, 512, 700, 4000.0, 0.9, 0.5, 1.0, 1);
+    plan_start[6] = 480;
+    build_source();
+    for (int w = 120; w < 124; w++) write_weight_word(w, plan_weight_word(6, w));
+    load_weights(7);
+    write_desc(6, plan_desc(6, 1));
+    write_desc(7, plan_desc(7, 1));
+    write_desc(1, desc_word(1, 1, 6, 300, 0));
+    write_desc(2, desc_word(1, 1, 7, 600, 0));
+    resume();
+    wait_carrier_blocks(7, 6);
     quiesce();
     check_all_registers();
   endtask
@@ -1675,7 +1762,128 @@ module chan_tb;
     end
     if (changes < outcomes.live[0].history[7].size() / 2)
       fail($sformatf("carrier 7's delay changed in only %0d blocks", changes));
+    if (IFFT_MAX_POINTS >= 512) begin
+      datapath_reset(100.0, 0);
+      run_b2_wide();
+    end
   endtask
+
+  // With a 512-point IFFT the loop's latency is over half of the 2,048 cycles to a carrier's
+  // first slot two blocks on. It is longest for the 512-point carrier itself, whose own beats
+  // take 512 cycles of the east port. Its start slot moves down from block b to block b+2 by
+  // MOVE_BOUND - 32 to MOVE_BOUND + 48 slots in steps of 16: a move within the bound must apply
+  // block b's update in block b+2. Past the bound the update is in time or not as the model's
+  // timing says (with no extra beat in block b it still is at MOVE_BOUND + 16), and one that is
+  // late holds the earlier pair for the whole carrier in b+2 and applies the update of b+2 in
+  // b+4. The move where the outcome changes gives the latency to within 16 cycles. Last the
+  // bound is met in two steps, in b+1 and b+2.
+  task automatic run_b2_wide();
+    localparam int HIGH = 512;
+    int moves[$];
+    int trial_block[$];
+    int move;
+    int passes;
+    int block;
+    int on_time_move;
+    int held_move;
+    int first_step;
+    string steps;
+    string outcome;
+    carrier_pass_t prior;
+    carrier_pass_t tested;
+    carrier_pass_t moved;
+    carrier_pass_t after;
+    for (int c = 0; c < CARRIERS; c++) plan_used[c] = 0;
+    plan_carrier(0, 512, HIGH, 700, 5000.0, 0.3, 0.5, 1.0, 1);
+    plan_carrier(1, 16, 0, 90, 3000.0, 0.6, 0.5, 1.0, 0);
+    build_source();
+    write_setting(ADDR_LOOP_GAIN, 32'h0000_0600);
+    write_setting(ADDR_LOCK_LEVEL, 32'd8000);
+    write_setting(ADDR_LOCK_BLOCKS, 32'd2);
+
+    // carrier 0's weights are flat, so that they hold wherever it starts
+    for (int w = 0; w < 4; w++) write_weight_quiet(w, plan_weight_word(1, w));
+    for (int w = 8; w < 256; w++)
+      write_weight_quiet(w, {4{weight_entry(0, 512, 0, plan_rolloff[0], plan_scale[0])}});
+    enable_planned();
+    resume();
+    wait_carrier_blocks(0, 4);
+
+    // one step down in block b+2 and back up in b+3, so that b+3 starts the next trial
+    for (move = MOVE_BOUND - 32; move <= MOVE_BOUND + 48 && move <= HIGH - 32; move += 16)
+      moves.push_back(move);
+    read_pass_count(passes);
+    block = passes + 1;
+    foreach (moves[k]) begin
+      waves[0].step_delay(k % 2 == 0 ? 0.3 : -0.3);
+      await_pass_count(block + 2, passes);
+      write_desc_at(0, desc_word(1, 1, 5, 700, HIGH - moves[k]), block + 2);
+      await_pass_count(block + 3, passes);
+      write_desc_at(0, plan_desc(0, 1), block + 3);
+      trial_block.push_back(block);
+      block += 3;
+    end
+
+    // the bound in two steps: half of it in b+1 and the rest in b+2
+    first_step = 16 * (MOVE_BOUND / 32);
+    await_pass_count(block + 1, passes);
+    write_desc_at(0, desc_word(1, 1, 5, 700, HIGH - first_step), block + 1);
+    await_pass_count(block + 2, passes);
+    write_desc_at(0, desc_word(1, 1, 5, 700, HIGH - MOVE_BOUND), block + 2);
+    await_pass_count(block + 3, passes);
+    write_desc_at(0, plan_desc(0, 1), block + 3);
+    wait_carrier_blocks(0, block + 6);
+    quiesce();
+    check_all_registers();
+
+    // every trial against the model's record of the history the port showed
+    if (outcomes.live.size() != 1) fail($sformatf("%0d histories still fit the port", outcomes.live.size()));
+    trial_block.push_back(block);
+    on_time_move = -1;
+    held_move = -1;
+    for (int k = 0; k <= moves.size(); k++) begin
+      block = trial_block[k];
+      move = k < moves.size() ? moves[k] : MOVE_BOUND;
+      prior = wide_pass(block - 2);
+      tested = wide_pass(block);
+      moved = wide_pass(block + 2);
+      after = wide_pass(block + 4);
+      steps = k < moves.size() ? "one step" : "two steps";
+      outcome = moved.held ? "held" : "in time";
+      $display("b2: move of %0d slots in %s, block %0d: pair of block %0d, %s", move, steps, block + 2,
+               moved.pair_block, outcome);
+      if (tested.next_slope == prior.next_slope)
+        fail($sformatf("blocks %0d and %0d stored the same slope, so the trial tells nothing", block - 2, block));
+      if (moved.held) begin
+        if (moved.pair_block != block - 2 || moved.slope != prior.next_slope)
+          fail($sformatf("block %0d held a pair other than that of block %0d", block + 2, block - 2));
+        if (after.held || after.pair_block != block + 2 || after.slope != moved.next_slope)
+          fail($sformatf("block %0d did not apply the update of block %0d", block + 4, block + 2));
+        if (held_move < 0 && k < moves.size()) held_move = move;
+      end else begin
+        if (moved.pair_block != block || moved.slope != tested.next_slope)
+          fail($sformatf("block %0d did not apply the update of block %0d", block + 2, block));
+        if (k < moves.size()) on_time_move = move;
+      end
+      if (moved.held && move <= MOVE_BOUND)
+        fail($sformatf("a move of %0d slots held the earlier pair, against a bound of %0d", move, MOVE_BOUND));
+    end
+    if (on_time_move < 0 || held_move < 0 || held_move < on_time_move)
+      fail("the moves did not bracket the loop's latency");
+    if (held_move > MOVE_BOUND + 32)
+      fail($sformatf("no move within 32 slots over the bound of %0d held the earlier pair", MOVE_BOUND));
+    $display("b2: measured loop latency L = %0d to %0d cycles (in time at a move of %0d, held at %0d)",
+             2 * SLOTS - held_move, 2 * SLOTS - on_time_move - 1, on_time_move, held_move);
+  endtask
+
+  // carrier 0's pass of a block in the one history left
+  function automatic carrier_pass_t wide_pass(int block);
+    foreach (outcomes.live[0].passes[k])
+      if (outcomes.live[0].passes[k].carrier == 0 && outcomes.live[0].passes[k].block == block)
+        return outcomes.live[0].passes[k];
+    fail($sformatf("carrier 0 was not served in block %0d", block));
+    return '0;
+  endfunction
 
   // the model's kept half against a direct linear filter in real arithmetic
   task automatic run_direct();
@@ -2320,6 +2528,7 @@ module chan_tb;
     strict_gaps = 0;
     strict_from_block = 0;
     beats_checked = 0;
+    carrier0_beats = 0;
     record_beats = 0;
     cfg_state = CFG_IDLE;
     cfg_watch = 0;
