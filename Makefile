@@ -291,19 +291,20 @@ include tools/equiv.mk
 include scripts/checks.mk
 
 # Landing checks: the bench on the RTL with its coverage and mutants, the
-# bench on the low-power configuration's patched RTL, and for each grade the
-# flow through placement with its checks and the placed netlist's equivalence
-# with its RTL. The released grades share the RTL, so its bench, coverage and
-# mutants run once, in the released configuration.
-.PHONY: ci ci-function ci-layout ci-lp ci-layout-grade
+# bench on the low-power configuration's and the derivative's RTL, and for
+# each configuration the flow through placement with its checks and the
+# placed netlist's equivalence with its RTL. The released grades share the
+# RTL, so its bench, coverage and mutants run once, in the released
+# configuration.
+.PHONY: ci ci-function ci-layout ci-lp ci-wide ci-layout-grade
 
-# On a machine of 15 cores or more three lanes run side by side on cores of
+# On a machine of 15 cores or more four lanes run side by side on cores of
 # their own: the released bench with its coverage and mutants; the released
-# grades' layouts; and the low-power configuration's bench and layout.
-# Elsewhere they run one after the other. Either way the target fails if any
-# lane fails, and each lane's log is printed at the end.
+# grades' layouts; the low-power configuration's bench and layout; and the
+# derivative's. Elsewhere they run one after the other. Either way the target
+# fails if any lane fails, and each lane's log is printed at the end.
 CI_SPLIT := $(shell test $$(nproc) -ge 15 && echo yes)
-CI_LANES := function:0-6:7 layout:7-10:4 lp:11-14:4
+CI_LANES := function:0-4:5 layout:5-8:4 lp:9-11:3 wide:12-14:3
 
 ci:
 ifeq ($(CI_SPLIT),yes)
@@ -320,6 +321,7 @@ else
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-layout
 	$(MAKE) --no-print-directory ci-lp
+	$(MAKE) --no-print-directory ci-wide
 endif
 
 ci-function:
@@ -333,6 +335,11 @@ ci-lp:
 	$(MAKE) --no-print-directory GRADE=chan_lp patched-rtl
 	$(PINNED) signoff run signoff/chan_lp.toml --only design,bench -j $(THREADS) --out build/signoff/ci-lp
 	$(MAKE) --no-print-directory GRADE=chan_lp ci-layout-grade
+
+ci-wide:
+	$(MAKE) --no-print-directory GRADE=chan_512 patched-rtl
+	$(PINNED) signoff run signoff/chan_512.toml --only design,bench -j $(THREADS) --out build/signoff/ci-wide
+	$(MAKE) --no-print-directory GRADE=chan_512 ci-layout-grade
 
 ci-layout-grade: place check-floorplan early equiv
 
