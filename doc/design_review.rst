@@ -5,9 +5,11 @@ Each finding of the plan's review is a failing case worked through the plan,
 and each row names the test or run that now covers it. The second table holds cases from
 a later reading of the plan and requirements, taken with the design as it
 stood. Two tables then review the 1.1875 GHz grade against its budgets and
-the low-power configuration's plan, and the last one holds the findings of a
-reading of the low-power patch by a reviewer who had no part in it. A bench
-run is named by its plusarg (``+test=NAME``).
+the low-power configuration's plan, and one holds the findings of a
+reading of the low-power patch by a reviewer who had no part in it. The last
+tables review the wideband derivative's plan, its RTL patch and its bench
+changes. A bench run is named by its plusarg (``+test=NAME``), with the size
+where it matters.
 
 .. list-table:: Findings of the plan review
    :header-rows: 1
@@ -410,3 +412,131 @@ run is named by its plusarg (``+test=NAME``).
        clk_core is low.
      - ``make checks-cases``: the case with an unreset gate enable now fails
        on both the enable and the gated clock
+
+.. list-table:: Review of the wideband derivative's plan
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A bound on the move of a start slot between two neighbouring blocks
+       does not keep the b+2 rule, because block b's correction is used at
+       the carrier's first slot of block b+2. A 512-point carrier at slot 512
+       in block b, 256 in b+1 and 0 in b+2 has its slope ready at about
+       2,200 cycles against 2,048. Start slots move in steps of 16, and the
+       new stage and multiplier add pipeline to L.
+     - serious
+     - A rule for software on the net move over two blocks, with the bound
+       from L measured on the 512-point RTL, and a stated outcome when it is
+       broken: the weighting pass holds the slope taken with the window count
+       at the carrier's first slot (eco/chan_512_slope_hold.patch), so the
+       carrier keeps the earlier pair for that block.
+     - bench ``b2`` at 512 points: net moves at the bound in one and in two
+       steps (432 slots in time), and moves over it (448 in time, 464 and 480
+       holding the earlier pair); on the RTL without the patch ``b2`` fails at
+       464 (run 24)
+   * - D2
+     - A release run of four configurations can run out of memory: run 23
+       peaked at 43.9 GB of 48 GB when ``chan``'s faults step met
+       ``chan_lp``'s own checks.
+     - serious
+     - ``make signoff`` runs two lanes of two configurations, and a lock keeps
+       every other configuration's sign-off and checks from running beside
+       ``chan``'s sign-off; each configuration's peak memory and times are
+       recorded.
+     - the release run of all four configurations, whose record gives each
+       one's peak memory and time: not made yet
+   * - D3
+     - The plan's change table called the IFFT's 128-sample line a 128x64;
+       it is a fakeregfile_64x64, two samples a word.
+     - minor
+     - Corrected in the plan; the count of 19 and the added 128x64 for
+       ``u_ifft/u_dl0`` were right.
+     - sign-off's macro list of ``chan_512`` (run 24)
+   * - D4
+     - The plan gave two latency figures, 3·N_max + 120 and 3·N_max + 152.
+     - minor
+     - One figure, 3·N_max + 152 as a bound, with L measured at 512 points
+       beside it (doc/plan.rst, "Moves at 512 points").
+     - bench ``b2`` at 512 points, which prints the measured L
+   * - D5
+     - The planned cell count was quoted against the requirement's estimate
+       only.
+     - minor
+     - Both counts given, synthesized and placed, against the 106,000
+       ceiling and the 38,500 µm² goal.
+     - first synthesis and placement of ``chan_512`` (run 24)
+   * - D6
+     - The integration notes gave 203 mA per rail; at about 151 mW it is
+       about 216 mA.
+     - minor
+     - The derivative's section of the integration notes gives its own
+       current.
+     - sign-off power of ``chan_512`` (run 24)
+
+.. list-table:: Reading of the derivative's patch (eco/chan_512_slope_hold.patch)
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan's "Phase ramp" and the ramp's comment still said that the
+       slope cannot change within a carrier's range because of the latency
+       budget, which no longer holds at 512 points.
+     - minor
+     - A sentence in "Phase ramp" and a new comment in the patched ramp; the
+       synthesized netlist is the same to the byte.
+     - synthesis of ``chan_512`` before and after (run 24)
+   * - P2
+     - The rule named only carriers whose loop is enabled, but with the loop
+       cleared in block b−1 or b the update of block b still stores a slope.
+     - minor
+     - The rule covers a carrier whose loop enable is set or was set in
+       either of its last two blocks, as the guard-group rule does.
+     - doc/plan.rst and doc/interface.rst
+   * - P3
+     - L had no exact start and end, and a figure measured in one
+       arrangement is not a bound over all.
+     - minor
+     - L runs from the cycle that looks up the carrier's first slot to the
+       first cycle in which the new slope is visible to that lookup, and the
+       bound comes from the longest L measured (1,601 cycles, after an extra
+       beat); the plan's budget stays the bound for arrangements not measured,
+       and the margin between them is listed as open.
+     - bench ``b2`` at 512 points
+   * - P4
+     - "The update of block b+2 applies in b+4" fails if the next move is
+       over the bound too.
+     - minor
+     - Said only for a next move that keeps the bound.
+     - doc/plan.rst and doc/interface.rst
+   * - P5
+     - The window table said that d = 2 cannot arise; after a late pass two
+       passes take w three updates apart.
+     - minor
+     - The table says so, and that within the tracking tolerance no carrier
+       wraps twice in that time.
+     - doc/plan.rst, "Window adjustment"
+   * - P6
+     - No test moved a carrier over the bound, and the model stored the
+       slope of block b for b+2 unconditionally.
+     - note
+     - ``b2`` at 512 points moves a carrier just over the bound and checks
+       the kept pair against the model.
+     - bench ``b2`` at 512 points
+   * - P7
+     - The patch adds 192 enable flops on the ungated clock and a 384-bit
+       selection, 1,464 cells; one 24-bit selection after the ramp's carrier
+       select and a clock gate on the copies would be smaller.
+     - note
+     - Not taken: the area is 1% of the cells and the layout met every
+       target with it (run 24).
+     - run 24

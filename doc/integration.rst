@@ -312,6 +312,98 @@ draws less than 141.9 mW and the gates save less than 52.4 mW. The 89.2 mW
 rest on the views' charge for an enabled edge and, like every figure that
 rests on the views, are an estimate.
 
+The wideband derivative
+-----------------------
+
+``chan_512`` is the 1.0625 GHz block with a 512-point subband IFFT for
+carriers up to 132.8 Mbaud, and one more SRAM (19 in all). Its function,
+clocks, modes, port budgets, pin sides and order, layers and scan structure
+are the released block's, so the software, the clocks and the test program
+carry over, with one more rule for software (below). It does not drop into the
+released block's place: its outline is 237.65 × 159.84 µm (37,987 µm²),
+7.34 µm wider and 4.86 µm taller. The pins keep their pitch and are centred on
+their edges as in the released block, so each group moves by half the growth
+of its edge.
+
+.. list-table:: Pin positions of ``chan_512`` (µm from the die's lower left corner)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+   * - west
+     - M4
+     - ``west_*`` (34)
+     - y = 73.596 to 86.268
+   * - east
+     - M4
+     - ``east_*`` (70)
+     - y = 66.684 to 93.180
+   * - south
+     - M5
+     - the 117 south pins, ``clk_core`` at x = 118.620
+     - x = 93.276 to 137.820
+
+Its views are built by ``make handoff GRADE=chan_512`` under
+``build/flow/handoff_512/``, with the same file names and the SDC files
+``chan_512_func.sdc`` and ``chan_512_shift.sdc``, which read the released
+constraints unchanged. The Liberty models' library names are
+``chan_512_slow`` and ``chan_512_fast``, and the read-back puts every port arc
+within 0.3 ps of the flat timing at SS and FF (run 24,
+runs/r24_wideband_first_layout.rst).
+
+.. list-table:: Clock arrival at the port registers of ``chan_512`` (ps, derates off)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Registers
+     - Mean at SS
+     - Mean at FF
+   * - west
+     - clk_div2
+     - 34
+     - 267.2
+     - 159.9
+   * - east
+     - clk_div4
+     - 70
+     - 305.2
+     - 180.7
+   * - register port in
+     - clk_cfg
+     - 44
+     - 79.5
+     - 48.7
+   * - register port out
+     - clk_cfg
+     - 33
+     - 79.9
+     - 49.2
+   * - ``div_sync``
+     - clk_core
+     - 1
+     - 291.3
+     - 174.0
+
+It draws 151.7 mW at the sustained workload, against 141.9 mW for the
+released block: 34.9 mW in the standard cells, 88.4 mW from the SRAMs' views
+and 28.5 mW from the requirement's 1.5 mW for each of the 19 SRAMs. Each rail
+then carries about 217 mA at 0.7 V, against about 203 mA for the released
+block, and the SoC's own share of the drop must allow for that. The grid has
+the grade's pitches (M5 and M6 straps at 2.16 µm over the cells, M5 straps at
+0.54 µm over the SRAMs) with the released M7 supply straps and the 30 µm feed
+assumption; with feed points at the M8 crossings sign-off measured 5.59 mV on
+VDD and 5.45 mV on VSS. Hold at FF inside the block keeps 4.9 ps in ``func``
+(at a scan input's port budget) and 7.3 ps in ``shift``, which a top's flat
+timing should allow for. The scan chains hold 987 or 988 flops each.
+
+Software that moves a carrier's start slot keeps one more rule at 512 points:
+a carrier whose loop is or was recently enabled moves down by at most 432
+slots over two block boundaries (doc/interface.rst). A larger move runs that
+carrier one block on an older timing correction, and loses no symbol.
+
 Estimates
 ---------
 

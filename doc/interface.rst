@@ -140,6 +140,21 @@ first blocks after reset or after a change of carrier sizes, where a carrier
 follows a smaller one; the backlog it leaves then absorbs later differences, and
 there are no further gaps.
 
+In the wideband configuration (``IFFT_MAX_POINTS`` = 512) software also keeps
+a bound on moves: the start slot of a carrier whose loop enable is set, or was
+set in either of its last two blocks, moves down by at most 432 slots over any
+two consecutive block boundaries, that is S_c(b) − S_c(b+2) ≤ 432. Moves up
+are free, and at 256 points every move keeps the bound. The loop's update of
+block b is used in block b+2 only if it is stored before the carrier's first
+slot of that block, and at 512 points it comes up to 1,601 cycles after the
+carrier's first slot of block b, the longest for a 512-point carrier. A move
+over the bound is not refused. Where the update is then late, the carrier
+runs block b+2 on the slope and window count of two blocks before, as a pair,
+with the beats that these give, and the update of block b+2 applies in block
+b+4 if the next move keeps the bound. No symbol is lost or repeated, but the
+samples of that block are taken off by up to r·N_c subband samples at a
+symbol-rate offset r.
+
 Register port
 -------------
 
@@ -282,6 +297,12 @@ Where requests meet
    * - ``LOOP_GAIN`` or ``LOCK_*`` written while a loop update runs
      - The update takes the values as they stand when the carrier's last beat
        passes.
+   * - A descriptor write that moves a start slot down by more than the bound
+       over two blocks (512 points)
+     - The loop update of block b is stored after the carrier's first slot of
+       block b+2, which keeps the slope and window count of block b−2 as a
+       pair for the whole carrier. The update of block b+2 applies in b+4
+       if the move from b+2 to b+4 keeps the bound.
 
 Resets
 ------

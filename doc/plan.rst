@@ -200,7 +200,9 @@ h + o·(slope_c − 2^22) at the start of every group of 16 slots (and at m = 8 
 16-point carrier), so a load at m = 0 and m = N_c/2 is among them. The load value
 is computed two stages ahead, so the loop itself is only the 24-bit add and the
 load mux. The slope does not change within a carrier's range, because the loop's
-latency budget keeps it ready before the carrier's first slot.
+latency budget keeps it ready before the carrier's first slot. At 512 points the
+budget holds only under a rule on moves, and the weighting pass gives the ramp
+the slope that it took at the carrier's first slot (see Moves at 512 points).
 
 Rotator
 -------
@@ -294,7 +296,9 @@ The new slope is slope_c = wrap24((−2·τ) >>> log2(N_c)), in turns·2^24 per 
 It is stored with the new w under the block's parity after every block of the
 carrier, and the weighting pass of
 block b uses the slope and w stored under parity b mod 2, so the correction
-measured in block b applies from block b+2 exactly. Slopes start at 0.
+measured in block b applies from block b+2 exactly (at 512 points, while
+software keeps the rule on moves in the wideband derivative's section).
+Slopes start at 0.
 
 Lock: each block whose magnitude of E is below ``LOCK_LEVEL`` increments the carrier's run
 count (it saturates at 255), and a block at or above the level clears it. The
@@ -331,7 +335,9 @@ serve the carrier (its stream then starts afresh):
      - Beats
    * - 0 or 2
      - as normal (2 cannot arise while the carrier is served in every pass, since
-       each update changes w by at most one)
+       each update changes w by at most one; after a move over the bound at 512
+       points two passes take w three updates apart, and within the tracking
+       tolerance no carrier wraps twice in that time)
      - N_c/4
    * - 1, with room
      - an extra first beat with samples N_c/2−2 (lane 0) and N_c/2−1 (lane 1)
@@ -388,12 +394,14 @@ arrive, so c's last beat leaves at most 3·N_max + P after s_c, the worst case
 being a small carrier queued behind the largest one. The Gardner sum, the loop
 filter and the crossing into clk_core add under 20 cycles, and the extra beats of
 at most eight carriers ahead of c under 32. The slope is therefore ready
-3·N_max + 152 cycles after s_c: 920 at 256 points and 1,688 at 512. Carrier c's first slot in block b+2 comes at least 2,048 cycles after s_c,
-less the distance the carrier's start slot may have moved down in between, which
-is at most 1,024 − N_c. At 256 points the worst case is a 16-point carrier moved
-from slot 1,008 to slot 0, with 1,040 cycles against the 920 needed. At 512 points
-a carrier could only move down by 360 slots between two blocks (2,048 − 1,688),
-so the rule would no longer hold for every move; the block is built at 256.
+3·N_max + 152 cycles after s_c at most: 920 at 256 points and 1,688 at 512.
+Carrier c's first slot in block b+2 comes 2,048 cycles after s_c, less the
+distance that the carrier's start slot has moved down in between, which is at
+most 1,024 − N_c. At 256 points the worst case is a 16-point carrier moved from
+slot 1,008 to slot 0, with 1,040 cycles against the 920 needed. At 512 points
+that no longer holds for every move, and the wideband derivative bounds the
+net move. There the measured latency is longest for the 512-point carrier
+itself, 1,601 cycles, well inside the budget (see Moves at 512 points).
 
 Memories
 --------
@@ -978,3 +986,167 @@ measured and not kept:
      - at most the buffers' own 2.0 mW; the 4.6 mW that the tree switches into
        the flops' clock pins and wires stays
      - a tree rebuilt against the insertion cap with 10 ps in hand
+
+Wideband derivative (512-point subband IFFT)
+--------------------------------------------
+
+Gateways with 133 Mbaud carriers need a subband IFFT of 512 points, the top of
+the sizing range. The configuration ``chan_512`` sets ``IFFT_MAX_POINTS`` to
+512 and otherwise keeps the released function, clocks (1.0625 GHz), ports and
+pin sides, modes, constraints and targets. It has one more SRAM (19 in all), an
+outline of its own, and its own synthesis, layout, sign-off configuration
+(signoff/chan_512.toml) and hand-off views. ``chan``, ``chan_1188`` and
+``chan_lp`` build as released.
+
+Its RTL is the released RTL with the top's default size set to 512, in a copy
+that make writes under build/, with the patch ``eco/chan_512_slope_hold.patch``
+applied (see Moves at 512 points below). The released files are not edited,
+because sign-off reads the design's files as they stand and its bench does not
+override parameters. The bench takes the size from a define that each
+configuration's design file sets.
+
+.. list-table:: What changes at 512 points
+   :header-rows: 1
+
+   * - Part
+     - At 256 points (released)
+     - At 512 points
+   * - Subband IFFT
+     - 8 stages, three twiddle multipliers, the 128-sample line ``u_ifft/u_dl1``
+       (two samples a word) and the 64-sample line ``u_ifft/u_dl2``, both
+       fakeregfile_64x64
+     - 9 stages: a radix-2 first stage on the whole frame, a fourth twiddle
+       multiplier, and the 256-sample line ``u_ifft/u_dl0`` in a
+       fakeregfile_128x64 (two samples a word, written every cycle)
+   * - Descriptor size field
+     - 0 to 4 (16 to 256 points)
+     - 0 to 5; a larger size is treated as disabled
+   * - Reorder
+     - 8-bit sample position
+     - 9-bit position, the same four banks, since at most 512 samples are kept
+       in a block
+   * - Widest carrier
+     - 256 points, 66.4 Mbaud
+     - 512 points, 132.8 Mbaud (512 × 531.25 MHz / 2,048)
+   * - East port
+     - at most 64 beats a carrier and block
+     - at most 128; the port still carries at most 256 beats a block
+   * - Loop latency L (below)
+     - 920 cycles at most, so no move of a start slot can break the b+2 rule
+     - 1,601 cycles at most as measured, so the net move of a start slot over
+       two blocks is bounded by 432 slots
+
+Moves at 512 points
+~~~~~~~~~~~~~~~~~~~
+
+The loop update of block b becomes visible to the weighting pass L cycles
+after the cycle in which the pass looks up carrier c's first slot s_c(b), and
+it is used if it is visible in the cycle in which the pass looks up c's first
+slot of block b+2. That cycle comes 2,048 − m cycles after s_c(b), where
+m = s_c(b) − s_c(b+2) is the net move of the start slot down over both block
+boundaries. What counts is that net move, not a move
+between two neighbouring blocks: a carrier moved down by 256 slots in block b+1
+and again by 256 in block b+2 has moved 512.
+
+L was measured on the 512-point RTL (runs/r24_wideband_first_layout.rst). It
+is longest for the 512-point carrier itself, whose 128 beats take 512 cycles
+of the east port: 1,597 cycles, and 1,601 in a block where the carrier sends
+an extra beat, against 1,084 for a 16-point carrier right behind it. That is
+3·N_max + 65, inside the budget of 3·N_max + 152 above, which stays the bound
+for arrangements that were not measured. Start slots move in steps of 16, so
+software keeps this rule:
+
+   At 512 points, the start slot of a carrier whose loop enable is set, or
+   was set in either of its last two blocks, moves down by at most 432
+   slots over any two consecutive block boundaries
+   (s_c(b) − s_c(b+2) ≤ 432). A move up is free.
+
+432 is the largest multiple of 16 not above 2,048 − 1,601. Without an extra
+beat a move of 448 is still in time, and one of 464 is not. At 256 points the
+rule always holds (a move of at most 1,008 slots against 2,048 − 920 = 1,128)
+and software need not check it.
+
+A move over the bound is not refused. The weighting pass takes a carrier's
+slope together with its window count at the carrier's first slot, and uses
+that slope for all of the carrier's slots in the pass. When the update of
+block b has not been stored by then, the whole carrier in block b+2 uses the
+slope and window count stored two blocks before (the update of block b−2),
+so the window adjustment stays paired with the slope that it belongs to and
+the symbol stream stays continuous. The update of block b is stored during
+that pass and is replaced by the update of block b+2, which applies in block
+b+4 if the move from b+2 to b+4 keeps the bound. The carrier thus runs one block on a correction two blocks older than
+normal. At a symbol-rate offset r its delay drifts by r·N_c/2 subband samples
+a block, so in that block a 512-point carrier's samples are off by up to
+r·N_c = 0.51 samples at 1,000 ppm and 0.01 samples at 20 ppm; no symbol is lost
+or repeated. A carrier whose first
+slot is taken by a lower carrier samples the slope at each group of 16 slots,
+as at 256 points.
+
+Sizes and outline
+~~~~~~~~~~~~~~~~~
+
+The plan expected about 3,500 more cells than the released synthesis: a
+fourth twiddle multiplier of about 2,700, a radix-2 butterfly and the new
+line's port. The first synthesis at 512 points (runs/r24_wideband_first_layout.rst)
+gave 65,963 cells and 15,605 registers without the slope hold, against 61,224
+and 14,875 for the released RTL with the same synthesis tool, so the IFFT grew
+by 4,761 cells (17,665 to 22,426) and 728 registers, more than planned,
+because the radix-2 stage and the fourth multiplier have their own pipeline
+registers. The slope hold adds 192 registers and the slope selection, 1,464
+cells in all, for 67,427 cells and 15,797 registers. Placement gives 69,553
+cells without taps and macros, and the clock tree and hold repair bring that
+to about 74,100, within the 106,000 ceiling.
+
+flow/outline.tcl sizes the core from that netlist as it does for ``chan``:
+10,355 µm² of cells, 1,149 µm² for scan (15,797 flops), 258 µm² of taps and
+7,818 µm² for the 19 macros fill 54.0% of a core of 233.33 × 155.52 µm. With
+the 2.16 µm margin the die is 237.65 × 159.84 µm (37,987 µm²), 1.3% under the
+goal of 38,500 µm².
+
+Floorplan
+~~~~~~~~~
+
+The data flow and the macro rows are the released ones. ``u_ifft/u_dl0``
+joins the IFFT's group in the north row, where the macro script already looks
+for every IFFT line by name: the two lines of the group face each other
+across the group's channel, ``u_dl0`` (fakeregfile_128x64) on the west side
+and ``u_dl1`` (fakeregfile_64x64) on the east. That puts both lines' pins in
+one channel next to the first IFFT stages, and ``u_dl2`` keeps its place in
+the south row. The north groups are spread with equal gaps over the wider
+core, so the IFFT slice widens by about one macro and its channel, and the
+reorder banks move east with it. The pins keep their sides, order and pitch,
+centred on their edges as in the released block, so they move by half the
+growth of each edge: west pins at y = 73.6 to 86.3 µm, east pins at 66.7 to
+93.2 µm, and the south pins at x = 93.3 to 137.8 µm, with ``clk_core`` at
+118.6 µm.
+
+Clocks and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The die is about 3% wider and taller than the released one, and the new line
+adds two clk_core macro pins on the same kind of buffer. After the clock tree
+the flow's estimate gave 294.9 ps of clk_core insertion at SS (cap 350 ps),
+294.3 and 311.2 ps on clk_div2 and clk_div4 (cap 420 ps), skew within the
+domains of at most 28.4 ps and at the crossing registers of at most 33.8 ps.
+
+The plan put the power at about 151 mW, which would drop about 7.0 mV on the
+released grid, so the derivative takes the grade's pitches from the start:
+core M5 and M6 straps at 2.16 µm and SRAM M5 straps at 0.54 µm, with the M7
+supply pins at the released 5 µm.
+
+The first layout (run 24) kept 307.7 ps of clk_core insertion at SS, 288.5
+and 319.4 ps on the divided clocks, 32.0 ps of skew within a domain and 37.3 ps
+at the crossing registers, and the grid dropped 5.59 mV on VDD and 5.45 mV on
+VSS.
+
+Power
+~~~~~
+
+The derivative is built from ``chan``, not from ``chan_lp``, and its power is
+recorded by part, not bounded. Run 24 measured 151.7 mW at the sustained
+workload: 34.9 mW in the standard cells (7.7 clock, 19.4 sequential,
+7.7 combinational), 88.4 mW from the SRAMs' views and 28.5 mW from the
+requirement's 1.5 mW for each of the 19 SRAMs. The new line is enabled on every
+cycle, so the low-power configuration's gates would save nothing on it; a
+later combination with them would add about 10 mW to ``chan_lp``'s 89.2 mW and
+needs its own review. At 0.7 V each rail carries about 217 mA.

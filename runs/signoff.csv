@@ -27,6 +27,21 @@ chan_1188,setup_slack_ns,0.045099
 chan_1188,synth_cells,63013
 chan_1188,timed_endpoints,63504
 chan_1188,wire_length_um,389664
+chan_512,bench_block_cycles,1024
+chan_512,bench_widest_mbaud,132.81
+chan_512,cell_area_um2,12405.5
+chan_512,core_area_um2,36288.1
+chan_512,die_area_um2,37986.6
+chan_512,excepted_endpoints,174
+chan_512,exceptions,10
+chan_512,hold_slack_ns,0.00489
+chan_512,max_delays_ns,0.941176
+chan_512,period_ns,0.941176
+chan_512,power_mw,151.734
+chan_512,setup_slack_ns,0.049974
+chan_512,synth_cells,67408
+chan_512,timed_endpoints,67466
+chan_512,wire_length_um,412431
 chan_lp,bench_block_cycles,1024
 chan_lp,cell_area_um2,11533
 chan_lp,core_area_um2,34047.7

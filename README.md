@@ -4,7 +4,8 @@ Staysail-CHAN is the channelizer and symbol-timing block of a DVB-S2X satellite
 gateway receiver. It takes one 531.25 Msample/s complex stream, splits it into
 up to eight carriers with a 1,024-point overlap-save filter bank (forward FFT,
 per-bin root-raised-cosine weights, a fractional-delay phase ramp applied by a
-CORDIC rotator, and subband IFFTs of 16 to 256 points), tracks each carrier's
+CORDIC rotator, and subband IFFTs of 16 to 256 points, or 512 in the wideband
+derivative), tracks each carrier's
 symbol timing with a Gardner loop, and sends two samples per clk_div4 cycle to
 the carrier equalizers. Every received symbol reaches the east port once and in
 order across the wraps of the timing delay. It is one flat ASAP7 block, top
@@ -12,8 +13,48 @@ module `chan`, with 18 SRAM macros and about 72,000 cells after routing, in
 three configurations of the same function, outline and pins: `chan` at
 1.0625 GHz, `chan_1188` at 1.1875 GHz, and `chan_lp`, the 1.0625 GHz block
 with clock gates on its SRAM clock pins, which draws 89.2 mW against 141.9 mW.
+A fourth configuration, `chan_512`, is the wideband derivative with a
+512-point subband IFFT for carriers up to 132.8 Mbaud, 19 SRAMs and an outline
+of its own.
 
 ![routed layout, releases 1.0 and 1.1, supply straps left out](runs/layout.png)
+
+## Release 1.4, in progress
+
+Release 1.4 adds the wideband derivative `chan_512`. It is signed off on its
+own (run 24, runs/r24_wideband_first_layout.rst): built in the development
+build folder from commits 3893ab5 to 7af8892, it ended in **SIGNOFF PASS** on
+its first layout, with every released target held, the die at 37,987 µm²
+against the goal of 38,500 µm², the widest carrier at 132.81 Mbaud against at
+least 132, and every one of the project's own checks passed. The figures in
+its column below come from run 24, and the bench figures from the bench as
+committed, run on its own after the last change to it (the same record). The
+release run, `make signoff` with
+all four configurations from a clean checkout, has not been made yet, so
+release 1.4 is not named; releases 1.1 to 1.3 stand as below.
+
+Changes since release 1.3:
+
+- The configuration `chan_512`: the released RTL with the top's default
+  `IFFT_MAX_POINTS` set to 512 and the patch eco/chan_512_slope_hold.patch,
+  both applied by make to a copy under `build/rtl_512/`. The patch makes the
+  weighting pass hold a carrier's slope from its first slot, together with its
+  window count, so that a start slot moved down by more than the new rule
+  allows leaves the carrier on the earlier pair for one block rather than
+  splitting it between two slopes. Its own constraints (the released ones,
+  read unchanged), flow settings (outline from its netlist, the grade's grid
+  pitches), sign-off configuration (signoff/chan_512.toml, with the locked
+  signoff/chan_512.limits.toml) and hand-off views (`build/flow/handoff_512/`).
+- The bench is no longer locked. It takes the size from a define that each
+  configuration's design file sets (256 where none is), since sign-off's bench
+  cannot override parameters; at 512 points `sizes`, `workload` and `b2` carry
+  512-point carriers, the workload prints the widest carrier's symbol rate and
+  `b2` checks the rule on moves (doc/interface.rst) and prints the measured
+  loop latency. At 256 points every run and every mutant gives what it gave.
+- `make signoff` runs the four configurations in two lanes, and a lock keeps
+  every other configuration's sign-off and checks from running beside
+  `chan`'s sign-off; each configuration's peak memory is sampled
+  (`scripts/memory_by_grade.py`). `make ci` has a fourth lane for `chan_512`.
 
 ## Release 1.3
 
@@ -58,40 +99,42 @@ Changes since release 1.2:
   views: 27 mW of the released block's SRAM power is the requirement's 1.5 mW
   per SRAM, which sign-off adds, not the views.
 
-| Target | Limit | `chan`, 1.0625 GHz (run 14) | `chan_1188`, 1.1875 GHz (run 19) | `chan_lp`, 1.0625 GHz (run 21, repeated by runs 22 and 23) |
-|---|---|---|---|---|
-| Power at the sustained workload | `chan_lp`: ≤ 100 mW | 141.9 mW | 158.4 mW | 89.2 mW |
-| Throughput, sustained workload | ≤ 1,024 clk_core cycles per block | 1,024 | 1,024 | 1,024 |
-| Setup at SS, both modes | ≥ 0 | +57.8 ps | +45.1 ps | +43.3 ps |
-| Hold at SS and FF, both modes | ≥ 0 | +5.5 ps at FF (shift), +6.1 ps (func) | +3.2 ps at FF (shift), +9.4 ps (func) | +5.0 ps at FF (shift), +7.2 ps (func) |
-| Die area | goal ≤ 36,000 µm² | 230.31 × 154.98 µm (35,693 µm²) | the same | the same |
-| Starting utilization, local density | 54%, < 65% | 54.8%, 60.1% | 55.3%, 60.8% | 54.7%, 58.8% |
-| Insertion delay clk_core / clk_div2 / clk_div4, SS | ≤ 350 / 420 / 420 ps | 330.6 / 329.1 / 369.6 ps | 297.7 / 288.4 / 336.2 ps | 339.9 / 345.9 / 365.5 ps |
-| Skew within domains / at crossings, SS | ≤ 80 ps | 30.8 / 41.7 ps at most | 33.7 / 31.0 ps at most | 48.8 / 53.0 ps at most |
-| Six clock pairs, SS and FF | ≥ 0 | all met, worst hold 21.4 ps at FF | all met, worst hold 17.2 ps at FF | all met, worst hold 21.0 ps at FF |
-| SLVT share | ≤ 35% | 0.81% of 70,634 cells | 1.34% of 73,000 cells | 1.14% of 71,710 cells |
-| Static IR drop, block share | ≤ 1% (7 mV) per rail | 6.18 mV VDD, 6.59 mV VSS | 5.82 mV VDD, 5.93 mV VSS | 5.53 mV VDD, 6.47 mV VSS |
-| Equivalence, netlist to RTL | proved | pass; 765 of 47,268 compare points rest on 20,000 random cycles | pass; 770 of 47,267 compare points rest on 20,000 random cycles | pass; 756 of 47,297 rest on 20,000 random cycles; the placed netlist proved equal to the patched RTL by the project's own job |
-| Equivalence, final to synthesized netlist | proved | pass, every point proved | pass, every point proved | pass, every point proved |
-| DRC | no class of error beyond a stock block's | pass; 77 of 384 windows, 75,096 markers in 12 stock-block rules not judged | pass; 77 of 384 windows, 92,350 markers in 14 stock-block rules not judged | pass; 77 of 384 windows, 75,288 markers in 13 stock-block rules not judged |
-| LVS | clean | pass; metal and vias traced to the cells' pins, no device extraction | the same | the same |
-| Clock-domain crossings | clean | pass | pass | pass |
-| Bench on RTL, gate-level simulation on both netlists | 12 runs pass | pass, 24 of 24 at gate level | pass, 24 of 24 at gate level | pass on the patched RTL, 24 of 24 at gate level |
-| Review faults W1, W4, W5, W7, W10 | each caught | 5 of 5 caught | planted by `chan` only (same RTL) | planted by `chan` only (the patch leaves the timing loop as it is) |
-| Coverage | ≥ 90% lines and branches | 98.8% lines, 96.9% branches | the same | the same, on the patched RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| Liberty model against the flat layout, SS and FF | within 2 ps | within 0.3 ps | within 0.3 ps | within 0.4 ps |
-| Scan shift, four-state reset | every chain, no unknown control output | pass, 16 chains | pass, 16 chains | pass, 16 chains; every SRAM gate's enable and gated clock known |
+| Target | Limit | `chan`, 1.0625 GHz (run 14) | `chan_1188`, 1.1875 GHz (run 19) | `chan_lp`, 1.0625 GHz (run 21, repeated by runs 22 and 23) | `chan_512`, 512 points, 1.0625 GHz (run 24) |
+|---|---|---|---|---|---|
+| Power at the sustained workload | `chan_lp`: ≤ 100 mW | 141.9 mW | 158.4 mW | 89.2 mW | 151.7 mW (recorded, not bounded) |
+| Throughput, sustained workload | ≤ 1,024 clk_core cycles per block | 1,024 | 1,024 | 1,024 | 1,024 |
+| Setup at SS, both modes | ≥ 0 | +57.8 ps | +45.1 ps | +43.3 ps | +50.0 ps |
+| Hold at SS and FF, both modes | ≥ 0 | +5.5 ps at FF (shift), +6.1 ps (func) | +3.2 ps at FF (shift), +9.4 ps (func) | +5.0 ps at FF (shift), +7.2 ps (func) | +7.3 ps at FF (shift), +4.9 ps (func) |
+| Die area | goal ≤ 36,000 µm² | 230.31 × 154.98 µm (35,693 µm²) | the same | the same | 237.65 × 159.84 µm (37,987 µm²), goal ≤ 38,500 µm² |
+| Starting utilization, local density | 54%, < 65% | 54.8%, 60.1% | 55.3%, 60.8% | 54.7%, 58.8% | 54.8%, 60.6% |
+| Insertion delay clk_core / clk_div2 / clk_div4, SS | ≤ 350 / 420 / 420 ps | 330.6 / 329.1 / 369.6 ps | 297.7 / 288.4 / 336.2 ps | 339.9 / 345.9 / 365.5 ps | 307.7 / 288.5 / 319.4 ps |
+| Skew within domains / at crossings, SS | ≤ 80 ps | 30.8 / 41.7 ps at most | 33.7 / 31.0 ps at most | 48.8 / 53.0 ps at most | 32.0 / 37.3 ps at most |
+| Six clock pairs, SS and FF | ≥ 0 | all met, worst hold 21.4 ps at FF | all met, worst hold 17.2 ps at FF | all met, worst hold 21.0 ps at FF | all met, worst hold 22.2 ps at FF |
+| SLVT share | ≤ 35% | 0.81% of 70,634 cells | 1.34% of 73,000 cells | 1.14% of 71,710 cells | 1.17% of 77,285 cells |
+| Static IR drop, block share | ≤ 1% (7 mV) per rail | 6.18 mV VDD, 6.59 mV VSS | 5.82 mV VDD, 5.93 mV VSS | 5.53 mV VDD, 6.47 mV VSS | 5.59 mV VDD, 5.45 mV VSS |
+| Equivalence, netlist to RTL | proved | pass; 765 of 47,268 compare points rest on 20,000 random cycles | pass; 770 of 47,267 compare points rest on 20,000 random cycles | pass; 756 of 47,297 rest on 20,000 random cycles; the placed netlist proved equal to the patched RTL by the project's own job | pass; 970 of 50,180 compare points rest on 20,000 random cycles |
+| Equivalence, final to synthesized netlist | proved | pass, every point proved | pass, every point proved | pass, every point proved | pass, every point proved |
+| DRC | no class of error beyond a stock block's | pass; 77 of 384 windows, 75,096 markers in 12 stock-block rules not judged | pass; 77 of 384 windows, 92,350 markers in 14 stock-block rules not judged | pass; 77 of 384 windows, 75,288 markers in 13 stock-block rules not judged | pass; 77 of 384 windows, 99,690 markers in 13 stock-block rules not judged |
+| LVS | clean | pass; metal and vias traced to the cells' pins, no device extraction | the same | the same | the same |
+| Clock-domain crossings | clean | pass | pass | pass | pass |
+| Bench on RTL, gate-level simulation on both netlists | 12 runs pass | pass, 24 of 24 at gate level | pass, 24 of 24 at gate level | pass on the patched RTL, 24 of 24 at gate level | pass on the 512-point RTL, 24 of 24 at gate level |
+| Review faults W1, W4, W5, W7, W10 | each caught | 5 of 5 caught | planted by `chan` only (same RTL) | planted by `chan` only (the patch leaves the timing loop as it is) | planted by `chan` only (the copy takes the timing loop unchanged) |
+| Coverage | ≥ 90% lines and branches | 98.8% lines, 96.9% branches | the same | the same, on the patched RTL | 98.8% lines, 97.2% branches, on the 512-point RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 | 28 of 30, 18 of 20, on the 512-point RTL |
+| Liberty model against the flat layout, SS and FF | within 2 ps | within 0.3 ps | within 0.3 ps | within 0.4 ps | within 0.3 ps |
+| Scan shift, four-state reset | every chain, no unknown control output | pass, 16 chains | pass, 16 chains | pass, 16 chains; every SRAM gate's enable and gated clock known | pass, 16 chains |
+| Widest carrier's symbol rate, workload | `chan_512`: ≥ 132 Mbaud | 66.4 Mbaud by design (256 points) | the same | the same | 132.81 Mbaud |
+| SRAMs | 18; 19 in `chan_512` | 18 | 18 | 18 | 19 |
 
 Power at the sustained workload by part, in mW, from sign-off (the SRAMs'
 views are typical only, so every figure that rests on them is an estimate):
 
-| Part | `chan` (run 14) | `chan_1188` (run 19) | `chan_lp` (runs 21 to 23) |
-|---|---|---|---|
-| Standard cells: clock / sequential / combinational | 7.1 / 18.1 / 7.2 | 8.0 / 20.1 / 8.1 | 6.8 / 18.1 / 7.2 |
-| SRAMs, from their views | 82.5 | 92.0 | 30.1 |
-| SRAMs, added by sign-off (1.5 mW each, 1.68 in the grade) | 27.0 | 30.2 | 27.0 |
-| Total | 141.9 | 158.4 | 89.2 |
+| Part | `chan` (run 14) | `chan_1188` (run 19) | `chan_lp` (runs 21 to 23) | `chan_512` (run 24) |
+|---|---|---|---|---|
+| Standard cells: clock / sequential / combinational | 7.1 / 18.1 / 7.2 | 8.0 / 20.1 / 8.1 | 6.8 / 18.1 / 7.2 | 7.7 / 19.4 / 7.7 |
+| SRAMs, from their views | 82.5 | 92.0 | 30.1 | 88.4 |
+| SRAMs, added by sign-off (1.5 mW each, 1.68 in the grade) | 27.0 | 30.2 | 27.0 | 28.5 |
+| Total | 141.9 | 158.4 | 89.2 | 151.7 |
 
 The views charge an SRAM clock edge whose port is disabled like an access, so
 on silicon the released block draws less and the gates save less than the
@@ -148,10 +191,11 @@ patch was read by a reviewer who had no part in it (doc/design_review.rst).
 
 Closed: the specification (doc/plan.rst) and interface (doc/interface.rst) with
 the window adjustment and its review, the RTL at full size, the testbench with
-coverage and mutants in CI, the constraints by mode for all three
+coverage and mutants in CI, the constraints by mode for all four
 configurations, the flow from synthesis to GDS with its timing ECO on the
 routed database, the low-power configuration within its 100 mW budget, the
-hand-off views of all three and their read-back against the flat timing, the
+wideband derivative signed off on its own with its rule on moves, the
+hand-off views of all four and their read-back against the flat timing, the
 integration notes (doc/integration.rst), every case of the design review with
 its bench run or layout run (doc/design_review.rst), and the project's own
 checks, each of which is seen to refuse a bad input (`make checks-cases`).
@@ -200,9 +244,23 @@ Open or weak:
   which a top's flat timing has been seen to read a block's hold worse than
   the block alone (doc/integration.rst); the block was not timed inside a top.
 - The review faults are planted by the released configuration only, since the
-  grade shares its RTL and the low-power patch leaves the timing loop as it
-  is; CI runs coverage and mutants in the released configuration only, and
-  the bench on both RTLs.
+  grade shares its RTL and the low-power and 512-point copies take the timing
+  loop unchanged; CI runs coverage and mutants in the released configuration
+  only, and the bench on all three RTLs.
+- Release 1.4 is not made: `make signoff` with all four configurations from a
+  clean checkout has not been run, so the lock schedule and its memory peaks
+  (review finding D2) are not yet measured. `chan_512` was signed off from the
+  development build folder (run 24), with the bench as it then stood; the
+  committed bench was run again on its own with the same results.
+- `chan_512`'s rule on moves rests on the loop latency measured on the
+  arrangements of a probe and of the bench (at most 1,601 cycles, for the
+  512-point carrier itself); a move of 432 slots stays in time up to 1,616,
+  and the plan's budget for arrangements not measured is 1,688. A move that is
+  late keeps the carrier on the earlier slope for one block and loses no
+  symbol.
+- `chan_512`'s twelve bench runs take 36.1 s of the 40 s that sign-off allows
+  for them together, and its hold at FF keeps 4.9 ps in `func` at a scan
+  input's port budget.
 
 ## Using it
 
@@ -213,12 +271,12 @@ simulation and equivalence tools named in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: bench, coverage and mutants on the released RTL, the bench on the patched RTL, and for each configuration the flow through placement, equivalence, early sign-off and the floorplan check (in three lanes side by side on a machine of 15 cores or more) |
-| `make place GRADE=chan_lp` | synthesis, floorplan and placement of one configuration (`chan` by default; `chan_1188`, `chan_lp`) |
+| `make ci` | the landing test: bench, coverage and mutants on the released RTL, the bench on the low-power and the 512-point RTL, and for each configuration the flow through placement, equivalence, early sign-off and the floorplan check (in four lanes side by side on a machine of 15 cores or more) |
+| `make place GRADE=chan_lp` | synthesis, floorplan and placement of one configuration (`chan` by default; `chan_1188`, `chan_lp`, `chan_512`) |
 | `make eco GRADE=...` | routing, then the timing ECO on the routed database |
-| `make signoff` | all three configurations to GDS, the whole sign-off, the hand-off views read back, and the project's own checks |
+| `make signoff` | all four configurations to GDS, the whole sign-off, the hand-off views read back, and the project's own checks, with each configuration's peak memory and times |
 | `make hold-margins`, `make spef-compare`, `make macro-clocks` | measurements for the run records: hold endpoints under each margin at FF, two extractions' parasitics side by side, and each SRAM clock pin's insertion and gate |
 | `make recover-experiment GRADE=chan_lp` | the power recovery lever on a copy of the routed design, with sign-off's power and timing on it |
-| `make handoff GRADE=...` | the hand-off views under `build/flow/handoff/`, `build/flow/handoff_1188/` or `build/flow/handoff_lp/` (doc/integration.rst lists them) |
+| `make handoff GRADE=...` | the hand-off views under `build/flow/handoff/`, `build/flow/handoff_1188/`, `build/flow/handoff_lp/` or `build/flow/handoff_512/` (doc/integration.rst lists them) |
 
 Build output goes to `build/`.
