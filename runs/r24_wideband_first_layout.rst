@@ -201,6 +201,17 @@ the earlier sign-off's. At 512 points the four surviving mutants are of the
 same four kinds as at 256 (runs/r11_release.rst); none was drawn in the slope
 hold.
 
+CI
+--
+
+``.ci/run`` on a clean clone of f25f655 with an empty HOME passed in 1,393 s,
+with the four lanes side by side: the released bench, coverage and mutants
+(5 cores) in 19 minutes, the released grades' layouts through placement
+(4 cores) in 18, ``chan_lp``'s bench and layout (3 cores) in 21, and
+``chan_512``'s bench, placement, floorplan check, early sign-off and
+equivalence of the placed netlist (3 cores, EQUIVALENT) in 23. That is over
+the 20 minutes that CI aims at; nothing was left out.
+
 Not checked
 -----------
 
