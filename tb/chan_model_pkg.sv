@@ -16,9 +16,11 @@ package chan_model_pkg;
 
   // Slope hold at 512 points. A carrier's slope is stored LOOP_DELAY clk_core cycles after the
   // end of its east port time, which starts once its last slot has passed and the carriers
-  // before it have gone out; the delay is fitted to the 512-point RTL. A first slot closer to
-  // the store than HOLD_UNSURE cycles keeps both outcomes, since the clk_div4 phase of the pass
-  // moves the store by up to two cycles.
+  // before it have gone out. The port time leaves out the IFFT's latency, so LOOP_DELAY also
+  // takes in N_max + P; it is fitted to the 512-point RTL with a 512-point carrier at slot 512
+  // behind a 16-point one at slot 0, the b2 run's arrangement. A first slot closer to the store
+  // than HOLD_UNSURE cycles keeps both outcomes, since the clk_div4 phase of the pass moves the
+  // store by up to two cycles.
   localparam bit SLOPE_HOLD = IFFT_MAX_POINTS >= 512;
   localparam int LOOP_DELAY = 572;
   localparam int HOLD_UNSURE = 4;
@@ -869,7 +871,7 @@ package chan_model_pkg;
       longint error_sum;
       int wraps_before;
       int used_window;
-      int post;
+      int port_start;
       bit held;
       block = blocks_begun - 1;
       c = order[next_carrier];
@@ -930,8 +932,8 @@ package chan_model_pkg;
         expected.push_back(beat);
       end
       // east port time in slot order, one beat every fourth cycle
-      post = setting[c].start + points;
-      if (post > port_free) port_free = post;
+      port_start = setting[c].start + points;
+      if (port_start > port_free) port_free = port_start;
       port_free += 4 * (beats - first_beat);
 
       wraps_before = wraps_up[c] - wraps_down[c];

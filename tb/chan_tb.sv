@@ -1055,11 +1055,13 @@ module chan_tb;
     check_all_registers();
   endtask
 
-  // With a 512-point IFFT: every size from 16 to 512 points, the 512-point carrier next to
-  // 16-point ones both ways, within and across block boundaries, and enabled descriptors of
-  // sizes 6 and 7 over the live carriers' slots, which the block treats as disabled. In the
-  // second part they are numbered below carriers 6 and 7, so a lookup that took them would
-  // take those carriers' slots.
+  // With a 512-point IFFT: sizes 16 to 128 and 512 points (256 is left to the released runs),
+  // the 512-point carrier next to 16-point ones both ways, within and across block boundaries,
+  // and enabled descriptors of sizes 6 and 7 over the live carriers' slots, which the block
+  // treats as disabled. Only size 6 at slot 0 ends within slot 1,023; size 7 there and both
+  // sizes in the second part also run past it, which alone makes a carrier disabled. In the
+  // second part they are numbered below carriers 6 and 7, so a lookup that took them would take
+  // those carriers' slots.
   task automatic run_sizes_wide();
     plan_carrier(0, 16, 0, 40, 3000.0, 0.4, 0.5, 1.0, 1);
     plan_carrier(1, 512, 16, 290, 4000.0, 1.3, 0.5, 1.0, 1);
@@ -1718,8 +1720,9 @@ module chan_tb;
     check_register(ADDR_MISMATCH);
   endtask
 
-  // the slope measured in block b is used in block b+2 at the worst setting allowed: a 16-point
-  // carrier last behind a 128-point one, then moved down to slot 0
+  // the slope measured in block b is used in block b+2 at the worst setting allowed at 256
+  // points: a 16-point carrier last behind a 128-point one, then moved down to slot 0; at 512
+  // points the rule on moves bounds this, which run_b2_wide checks
   task automatic run_b2();
     int centres [7];
     loop_view_t earlier;
@@ -1775,10 +1778,11 @@ module chan_tb;
   // block b's update in block b+2. Past the bound the update is in time or not as the model's
   // timing says (with no extra beat in block b it still is at MOVE_BOUND + 16), and one that is
   // late holds the earlier pair for the whole carrier in b+2 and applies the update of b+2 in
-  // b+4. The move where the outcome changes gives the latency to within 16 cycles. Last the
+  // b+4. The move where the outcome changes gives the latency to within 16 cycles; which
+  // outcome is expected comes from the model's fitted store delay, not from the port. Last the
   // bound is met in two steps, in b+1 and b+2.
   task automatic run_b2_wide();
-    localparam int HIGH = 512;
+    localparam int HOME_SLOT = 512;
     int moves[$];
     int trial_block[$];
     int move;
@@ -1794,7 +1798,7 @@ module chan_tb;
     carrier_pass_t moved;
     carrier_pass_t after;
     for (int c = 0; c < CARRIERS; c++) plan_used[c] = 0;
-    plan_carrier(0, 512, HIGH, 700, 5000.0, 0.3, 0.5, 1.0, 1);
+    plan_carrier(0, 512, HOME_SLOT, 700, 5000.0, 0.3, 0.5, 1.0, 1);
     plan_carrier(1, 16, 0, 90, 3000.0, 0.6, 0.5, 1.0, 0);
     build_source();
     write_setting(ADDR_LOOP_GAIN, 32'h0000_0600);
@@ -1810,14 +1814,14 @@ module chan_tb;
     wait_carrier_blocks(0, 4);
 
     // one step down in block b+2 and back up in b+3, so that b+3 starts the next trial
-    for (move = MOVE_BOUND - 32; move <= MOVE_BOUND + 48 && move <= HIGH - 32; move += 16)
+    for (move = MOVE_BOUND - 32; move <= MOVE_BOUND + 48 && move <= HOME_SLOT - 32; move += 16)
       moves.push_back(move);
     read_pass_count(passes);
     block = passes + 1;
     foreach (moves[k]) begin
       waves[0].step_delay(k % 2 == 0 ? 0.3 : -0.3);
       await_pass_count(block + 2, passes);
-      write_desc_at(0, desc_word(1, 1, 5, 700, HIGH - moves[k]), block + 2);
+      write_desc_at(0, desc_word(1, 1, 5, 700, HOME_SLOT - moves[k]), block + 2);
       await_pass_count(block + 3, passes);
       write_desc_at(0, plan_desc(0, 1), block + 3);
       trial_block.push_back(block);
@@ -1827,9 +1831,9 @@ module chan_tb;
     // the bound in two steps: half of it in b+1 and the rest in b+2
     first_step = 16 * (MOVE_BOUND / 32);
     await_pass_count(block + 1, passes);
-    write_desc_at(0, desc_word(1, 1, 5, 700, HIGH - first_step), block + 1);
+    write_desc_at(0, desc_word(1, 1, 5, 700, HOME_SLOT - first_step), block + 1);
     await_pass_count(block + 2, passes);
-    write_desc_at(0, desc_word(1, 1, 5, 700, HIGH - MOVE_BOUND), block + 2);
+    write_desc_at(0, desc_word(1, 1, 5, 700, HOME_SLOT - MOVE_BOUND), block + 2);
     await_pass_count(block + 3, passes);
     write_desc_at(0, plan_desc(0, 1), block + 3);
     wait_carrier_blocks(0, block + 6);
@@ -1873,7 +1877,7 @@ module chan_tb;
     if (held_move > MOVE_BOUND + 32)
       fail($sformatf("no move within 32 slots over the bound of %0d held the earlier pair", MOVE_BOUND));
     $display("b2: measured loop latency L = %0d to %0d cycles (in time at a move of %0d, held at %0d)",
-             2 * SLOTS - held_move, 2 * SLOTS - on_time_move - 1, on_time_move, held_move);
+             2 * SLOTS + 1 - held_move, 2 * SLOTS - on_time_move, on_time_move, held_move);
   endtask
 
   // carrier 0's pass of a block in the one history left
