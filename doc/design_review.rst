@@ -438,7 +438,7 @@ where it matters.
      - bench ``b2`` at 512 points: net moves at the bound in one and in two
        steps (432 slots in time), and moves over it (448 in time, 464 and 480
        holding the earlier pair); on the RTL without the patch ``b2`` fails at
-       464 (run 24)
+       464 (run 24); the window half of the kept pair is not yet checked (B1)
    * - D2
      - A release run of four configurations can run out of memory: run 23
        peaked at 43.9 GB of 48 GB when ``chan``'s faults step met
@@ -540,3 +540,79 @@ where it matters.
      - Not taken: the area is 1% of the cells and the layout met every
        target with it (run 24).
      - run 24
+
+.. list-table:: Reading of the bench's changes for 512 points
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - No ``b2`` trial at 512 points has a wrap or an extra beat, so the held
+       pair and the new pair always carry the same window count: an RTL that
+       held the slope but took the new window count would pass. The bound's
+       worst case (an extra beat in block b) is not run either.
+     - serious
+     - Open. A trial timed on a wrap of carrier 0 was written, but the carrier
+       did not wrap within 40 blocks at its signal level and loop gains, so
+       the bench keeps the trials without it.
+     - not covered
+   * - B2
+     - The printed latency bracket was one cycle off, and the expectation at
+       each trial comes from the model's fitted store delay, so the bracket
+       follows from it.
+     - minor
+     - The bracket reads 2,049 − held to 2,048 − in time, and a comment says
+       where the expectation comes from. Leaving both outcomes to the port's
+       beats is not done.
+     - bench ``b2`` at 512 points
+   * - B3
+     - The model's store delay (572 cycles) is fitted to the 512-point RTL in
+       one arrangement; its comment left out the IFFT's part in it.
+     - note
+     - The comment names the arrangement and what the delay includes. A
+       change that moves the outcome at 448 or 464 slots still fails.
+     - bench ``b2`` at 512 points
+   * - B4
+     - Both outcomes are kept within 4 cycles of the modelled store, so a
+       wrong outcome could pass there.
+     - note
+     - None: no move within the bound comes that close.
+     - bench ``b2`` at 512 points
+   * - B5
+     - The pair and slope checks in ``b2`` hold for every model history; the
+       RTL enters only through the beats.
+     - note
+     - None; the beats are compared with the model in every block.
+     - bench ``b2`` at 512 points
+   * - B6
+     - The two-step trial has no step of the delay before it, and no net move
+       over the bound in two steps is run.
+     - minor
+     - Open, with B1.
+     - not covered
+   * - B7
+     - The twelve runs at 512 points take 36 to 38 s of the 40 s allowed.
+     - minor
+     - Nothing was added to them; listed as open.
+     - sign-off's bench check
+   * - B8
+     - ``widest_mbaud`` follows from the block time, so its bound of 132
+       cannot fail unless the block time does.
+     - note
+     - Kept as a figure; the block time has its own bound.
+     - bench ``workload`` at 512 points
+   * - B9
+     - Stale comments on what ``sizes`` covers at 512 points and on ``b2``'s
+       worst setting, which holds only at 256 points.
+     - minor
+     - Corrected.
+     - bench source
+   * - B10
+     - Names that are not whole words (``HIGH``, ``post``).
+     - minor
+     - Renamed; a slope passed through a class member is left as it is.
+     - bench source

@@ -13,7 +13,8 @@ checks passed. Nothing was rerun or repaired by hand.
 The bench in the tree during that sign-off was the 512-point bench as it then
 stood, before its last change (the bound of the move rule, below). The bench
 as committed was run again on its own (36.1 s for the twelve runs at 512
-points): ``signoff run signoff/chan_512.toml
+points alone, 39.0 s beside another bench after its last change of comments,
+names and one printed line): ``signoff run signoff/chan_512.toml
 --only design,bench,coverage,mutants`` and the released configuration's
 ``--only design,bench,coverage,mutants,faults`` (figures below).
 
@@ -171,7 +172,7 @@ stored, so L is 1,597 cycles, and 1,601 after an extra beat, and the bound is
 The bench's ``b2`` at 512 points finds the latency from the ports: a move of
 448 slots is still in time and one of 464 is not, which it prints as::
 
-    b2: measured loop latency L = 1584 to 1599 cycles (in time at a move of 448, held at 464)
+    b2: measured loop latency L = 1585 to 1600 cycles (in time at a move of 448, held at 464)
 
 On a copy of the 512-point RTL without the slope hold, the bench's ``b2``
 fails at the move of 464 (a beat differs from the model in block 18,
@@ -214,6 +215,12 @@ the 20 minutes that CI aims at; nothing was left out.
 
 Not checked
 -----------
+
+No ``b2`` trial at 512 points has a wrap or an extra beat of the carrier,
+so the held and the new pair carry the same window count and only the slope
+half of the kept pair is checked; a trial timed on a wrap was tried and
+dropped, since the carrier did not wrap within 40 blocks at its signal level
+(doc/design_review.rst, B1).
 
 L was measured on the arrangements of the probe and of the bench, not over
 every arrangement; the plan's budget of 3·N_max + 152 = 1,688 cycles stays

@@ -258,8 +258,11 @@ Open or weak:
   and the plan's budget for arrangements not measured is 1,688. A move that is
   late keeps the carrier on the earlier slope for one block and loses no
   symbol.
-- `chan_512`'s twelve bench runs take 36.1 s of the 40 s that sign-off allows
-  for them together, and its hold at FF keeps 4.9 ps in `func` at a scan
+- `chan_512`'s bench checks the rule on moves without a wrap or an extra beat
+  in the trials, so the window count half of the kept pair is not yet checked
+  (doc/design_review.rst, B1), nor a net move over the bound in two steps.
+- `chan_512`'s twelve bench runs take 36 to 39 s of the 40 s that sign-off
+  allows for them together, depending on the machine's load, and its hold at FF keeps 4.9 ps in `func` at a scan
   input's port budget.
 
 ## Using it
