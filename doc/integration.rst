@@ -145,8 +145,8 @@ Resets
 
 ``rst_n`` and ``rst_cfg_n`` are asynchronous, active low, and can be driven
 straight from the SoC's reset controller. Each reaches only a two-flop
-synchronizer. A pulse of any width on ``rst_n`` resets all three datapath
-domains together. The reset latencies are in the interface specification.
+synchronizer. A pulse on ``rst_n`` of at least 2 ns resets all three datapath
+domains together; a shorter one may be missed. The reset latencies are in the interface specification.
 
 Power
 -----
@@ -186,7 +186,9 @@ specification's window adjustment: a carrier whose loop is enabled, or was in
 its last two blocks, starts at slot 16 or above with the 16 slots below it
 idle. Then every received symbol reaches the east port exactly once across the
 wraps of the timing delay, for symbol rates within ±1,000 ppm of
-N_c × 531.25 MHz / 2,048. A carrier without its guard group still works, and
+N_c × 531.25 MHz / 2,048 that the loop tracks. The specification's symbol
+rates give the signal and loop gains at which that was shown (a rolloff of
+1.0); gains for the DVB-S2X rolloffs have not been established. A carrier without its guard group still works, and
 each symbol that it loses is counted in ``LOST`` and flagged in ``STATUS``.
 
 The 1.1875 GHz grade

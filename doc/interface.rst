@@ -89,13 +89,17 @@ Test mode
 With ``test_mode`` high every clock root takes ``scan_clk``: clk_core, clk_div2,
 clk_div4 and clk_cfg each step once on every ``scan_clk`` rising edge, and the
 divider outputs are not used. With ``scan_en`` low as well (scan capture) the
-block works as in functional mode, with all four clocks equal. The west side
+block works as in functional mode, with all four clocks equal, except that at a
+datapath reset clk_div2 enters and leaves reset one or two edges after
+clk_core, and clk_div4 one to three, as the divider count stands. The west side
 then takes a sample on every edge with ``west_valid`` high, so a block of 512
 samples needs ``west_valid`` low on at least every other edge; the
 ``west_block`` check (``ALIGN_ERROR``) counts samples as in functional mode.
 The register port acknowledges on the ninth ``scan_clk`` edge after ``cfg_req``
-rises, the eleventh for a ``WEIGHT`` write, since its clk_core side then steps
-with clk_cfg.
+rises, the eleventh for a ``WEIGHT`` write and the fourteenth for a ``WEIGHT``
+read, one edge later when a ``WEIGHT`` access meets the weighting pass, since
+its clk_core side then steps with clk_cfg. ``cfg_ack`` falls two to five edges
+after ``cfg_req`` falls.
 With ``scan_en`` high the flops shift (``shift`` mode).
 
 Divided clocks
@@ -108,10 +112,11 @@ both divided clocks. A pulse that agrees with the counter changes nothing. A
 pulse that disagrees re-phases the counter, so that t+5, t+9 and every fourth
 edge after them are common rising edges, if the reset registers of all three
 datapath domains are asserted at that time (from the seventh clk_core edge after
-``rst_n`` falls to the second after it rises). Otherwise it is ignored, and in
-traffic it sets the sticky status bit ``PHASE_ERROR``; during reset entry and
-exit, when the register file is itself in reset, it leaves no trace. The
-divided clocks run during reset.
+``rst_n`` falls to the second after it rises). The divided clocks take the new
+phase at edge t+1, so t+3 is a rising edge of clk_div2. Otherwise the pulse is
+ignored, and in traffic it sets the sticky status bit ``PHASE_ERROR``; during
+reset entry and exit, when the register file is itself in reset, it leaves no
+trace. The divided clocks run during reset.
 
 West port
 ---------
@@ -168,9 +173,10 @@ The port is a four-phase handshake on clk_cfg:
 4. The master may raise ``cfg_req`` again once ``cfg_ack`` is low.
 
 ``cfg_ack`` rises on the fifth clk_cfg edge after ``cfg_req`` rises (counting the
-edge that registers it) for every register but ``WEIGHT``, which can take one or
-two edges more when it meets the weighting pass. ``cfg_ack`` falls two or three
-edges after ``cfg_req`` falls. ``cfg_rdata`` reads 0 while ``cfg_ack`` is low.
+edge that registers it) for every register but ``WEIGHT``: a ``WEIGHT`` read
+rises on the sixth edge and a ``WEIGHT`` write on the fifth or sixth.
+``cfg_ack`` falls two or three edges after ``cfg_req`` falls. ``cfg_rdata``
+reads 0 while ``cfg_ack`` is low and during a write's acknowledge.
 
 Registers
 ---------
@@ -295,8 +301,8 @@ Where requests meet
        that it counts
      - The counter reads 1 afterwards: the clear comes first.
    * - ``LOOP_GAIN`` or ``LOCK_*`` written while a loop update runs
-     - The update takes the values as they stand when the carrier's last beat
-       passes.
+     - The update takes the values as they stand at the clk_div4 edge that
+       puts the carrier's last beat on the east port.
    * - A descriptor write that moves a start slot down by more than the bound
        over two blocks (512 points)
      - The loop update of block b is stored after the carrier's first slot of
@@ -309,7 +315,8 @@ Resets
 
 ``rst_n`` and ``rst_cfg_n`` are asynchronous, active low, and reach only two-flop
 synchronizers. Every other flop has a synchronous reset. A domain is in reset
-while its reset register is asserted.
+while its reset register is asserted. An input registered on the edge where
+its domain leaves reset is taken.
 
 .. list-table::
    :header-rows: 1
@@ -331,11 +338,14 @@ while its reset register is asserted.
      - 3 clk_cfg edges
 
 The clk_core reset register stays asserted until each divided domain has had an
-edge of its own clock with its reset register asserted, so a short pulse on
-``rst_n`` resets all three domains together. A 2 ns pulse holds clk_core in reset
-for five to eight cycles, and the exit latencies above hold for a pulse of about
-eight cycles or more. ``east_valid`` goes low one clk_div4 cycle after the
-clk_div4 domain enters reset, 8 to 11 clk_core edges after ``rst_n`` falls.
+edge of its own clock with its reset register asserted, so a pulse that
+clk_core samples reaches all three domains. A pulse on ``rst_n`` of at least
+2 ns resets all three datapath domains together; a shorter one may be missed.
+A 2 ns pulse holds clk_core in reset for five to eight cycles, and the exit
+latencies above hold for a pulse of about eight cycles or more. ``east_valid``
+goes low one clk_div4 cycle after the clk_div4 domain enters reset, 8 to 11
+clk_core edges after ``rst_n`` falls. Beats sent until then are correct, but a
+carrier's block may end early.
 
 In reset: west samples are dropped; ``east_valid`` is 0; the register file
 takes its reset values, no register access begins, and ``PASS_COUNT`` restarts.

@@ -71,6 +71,12 @@ stage stalls.
      - clk_core
      -
 
+The weighting pass of block b starts 2,078 clk_core cycles after the clk_div2
+edge that registers the block's last west sample (sample 512b + 1,023),
+whatever gaps came before it: 8 cycles until its first sample enters the FFT,
+1,023 more for the rest, 1,045 through the FFT and 2 to the spectrum's last
+word. ``PASS_COUNT`` counts the pass two cycles later.
+
 Number formats
 --------------
 
@@ -366,11 +372,13 @@ Symbol rates and slot allocation
 Carrier c runs at N_c × 531.25 MHz / 1,024 subband samples per second, so its
 nominal symbol rate is N_c × 531.25 MHz / 2,048: 4.15 Mbaud at 16 points and
 66.4 Mbaud at 256. The loop tracks a symbol rate within ±1,000 ppm of nominal
-once it has locked, with on-time samples near 23,000 and ``LOOP_GAIN`` ki = 2,
-kp = 0 (the bench's ``wraps`` run, at ±990 ppm). Started cold at such an offset
-a 256-point carrier slips symbols for about 40 blocks before it locks, so the
-run brings the offset in over 16 blocks; at smaller signals the shift gains
-track less.
+once it has locked, for QPSK at a rolloff of 1.0 with on-time samples near
+23,000 on each component and ``LOOP_GAIN`` ki = 2, kp = 0 (the bench's
+``wraps`` run, at ±990 ppm). Started cold at such an offset a 256-point carrier
+slips symbols for about 40 blocks before it locks, so the run brings the offset
+in over 16 blocks. Both figures hold only at that rolloff and level, because
+the detector's gain falls with the rolloff and the signal. Gains that track at
+the DVB-S2X rolloffs (0.35 and below) have not been established.
 At an offset r the delay drifts by r·N_c/2 samples a block, so a carrier wraps
 every 4/(r·N_c) blocks. A 256-point carrier wraps about every 16 blocks at
 1,000 ppm and every 780 blocks at 20 ppm, about 1,330 times a second, since

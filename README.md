@@ -228,8 +228,10 @@ Open or weak:
 - The SRAMs' timing and power come from typical-only Liberty views, so every
   figure that rests on them is an estimate. Their power is 3 to 5.9 mW each,
   not the 1.5 mW that the requirements assume, and the grids were sized for it.
-- The loop tracks ±1,000 ppm once locked, at the signal level and gains of the
-  bench's `wraps` run; a cold start at that offset slips for about 40 blocks.
+- The loop tracks ±1,000 ppm once locked, at the bench's `wraps` signal (QPSK
+  at a rolloff of 1.0, on-time samples near 23,000 on each component) and
+  gains; a cold start at that offset slips for about 40 blocks. Gains that
+  track at the DVB-S2X rolloffs (0.35 and below) have not been established.
 - The own clock checks read the flow's one SPEF at SS and FF (sign-off too
   uses one set of RC rules for both corners), whose wires carry more
   capacitance than sign-off's extraction of the same layout (run 20): their
