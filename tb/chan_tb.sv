@@ -1773,32 +1773,42 @@ module chan_tb;
 
   // With a 512-point IFFT the loop's latency is over half of the 2,048 cycles to a carrier's
   // first slot two blocks on. It is longest for the 512-point carrier itself, whose own beats
-  // take 512 cycles of the east port. Its start slot moves down from block b to block b+2 by
-  // MOVE_BOUND - 32 to MOVE_BOUND + 48 slots in steps of 16: a move within the bound must apply
-  // block b's update in block b+2. Past the bound the update is in time or not as the model's
-  // timing says (with no extra beat in block b it still is at MOVE_BOUND + 16), and one that is
-  // late holds the earlier pair for the whole carrier in b+2 and applies the update of b+2 in
-  // b+4. The move where the outcome changes gives the latency to within 16 cycles; which
-  // outcome is expected comes from the model's fitted store delay, not from the port. Last the
-  // bound is met in two steps, in b+1 and b+2.
+  // take 512 cycles of the east port. Its start slot moves down from block b to block b+2: a
+  // move within the bound must apply block b's update in block b+2. Past the bound the update is
+  // in time or not as the model's timing says (with no extra beat in block b it still is at
+  // MOVE_BOUND + 16), and one that is late holds the earlier pair for the whole carrier in b+2
+  // and applies the update of b+2 in b+4. One-step moves of MOVE_BOUND - 16 to MOVE_BOUND + 32
+  // give the latency to within 16 cycles; which outcome is expected comes from the model's
+  // fitted store delay, not from the port. The held move of MOVE_BOUND + 32 comes two blocks
+  // after a wrap of the loop, so that the held pair's window count is not that of block b, and
+  // the next trial moves by the bound with the wrap's extra beat in its block b. Last come a net
+  // move over the bound and one at it, each in two steps after a step of the delay.
   task automatic run_b2_wide();
     localparam int HOME_SLOT = 512;
     int moves[$];
+    int first_steps[$];
     int trial_block[$];
     int move;
     int passes;
     int block;
+    int wrap_block;
+    int wrap_trial;
+    int extra_trial;
     int on_time_move;
     int held_move;
-    int first_step;
     string steps;
     string outcome;
+    string direction;
     carrier_pass_t prior;
     carrier_pass_t tested;
     carrier_pass_t moved;
     carrier_pass_t after;
+    carrier_pass_t next;
+
+    // Carrier 0 is stronger than in the other runs so that its loop follows a delay step within
+    // a few blocks. At 5,000 and a scale of 1.0 tau moves about 0.005 samples a block.
     for (int c = 0; c < CARRIERS; c++) plan_used[c] = 0;
-    plan_carrier(0, 512, HOME_SLOT, 700, 5000.0, 0.3, 0.5, 1.0, 1);
+    plan_carrier(0, 512, HOME_SLOT, 700, 12000.0, 0.6, 0.5, 2.6, 1);
     plan_carrier(1, 16, 0, 90, 3000.0, 0.6, 0.5, 1.0, 0);
     build_source();
     write_setting(ADDR_LOOP_GAIN, 32'h0000_0600);
@@ -1813,47 +1823,67 @@ module chan_tb;
     resume();
     wait_carrier_blocks(0, 4);
 
-    // one step down in block b+2 and back up in b+3, so that b+3 starts the next trial
-    for (move = MOVE_BOUND - 32; move <= MOVE_BOUND + 48 && move <= HOME_SLOT - 32; move += 16)
-      moves.push_back(move);
+    // one step down in block b+2 and back up in b+3, so that b+3 starts the next trial; the
+    // delay steps keep tau between 0.4 and 0.7 samples, clear of the wrap at 1
     read_pass_count(passes);
     block = passes + 1;
-    foreach (moves[k]) begin
-      waves[0].step_delay(k % 2 == 0 ? 0.3 : -0.3);
-      await_pass_count(block + 2, passes);
-      write_desc_at(0, desc_word(1, 1, 5, 700, HOME_SLOT - moves[k]), block + 2);
-      await_pass_count(block + 3, passes);
-      write_desc_at(0, plan_desc(0, 1), block + 3);
+    for (int k = 0; k < 3; k++) begin
+      move = MOVE_BOUND - 16 + 16 * k;
+      waves[0].step_delay(k % 2 == 0 ? -0.3 : 0.3);
+      wide_trial(block, 0, move);
+      moves.push_back(move);
+      first_steps.push_back(0);
       trial_block.push_back(block);
       block += 3;
     end
 
-    // the bound in two steps: half of it in b+1 and the rest in b+2
-    first_step = 16 * (MOVE_BOUND / 32);
-    await_pass_count(block + 1, passes);
-    write_desc_at(0, desc_word(1, 1, 5, 700, HOME_SLOT - first_step), block + 1);
-    await_pass_count(block + 2, passes);
-    write_desc_at(0, desc_word(1, 1, 5, 700, HOME_SLOT - MOVE_BOUND), block + 2);
-    await_pass_count(block + 3, passes);
-    write_desc_at(0, plan_desc(0, 1), block + 3);
+    // tau from 0.7 towards 1.3, so that it wraps up within a few blocks
+    waves[0].step_delay(-0.6);
+    await_wrap(0, wrap_block);
+    block = wrap_block;
+    wrap_trial = moves.size();
+    extra_trial = wrap_trial + 1;
+    wide_trial(block, 0, MOVE_BOUND + 32);
+    moves.push_back(MOVE_BOUND + 32);
+    first_steps.push_back(0);
+    trial_block.push_back(block);
+    block += 3;
+    wide_trial(block, 0, MOVE_BOUND);
+    moves.push_back(MOVE_BOUND);
+    first_steps.push_back(0);
+    trial_block.push_back(block);
+    block += 3;
+
+    // two steps, in b+1 and b+2: 480 slots net as 240 and 240, then the bound as 208 and 224
+    waves[0].step_delay(-0.3);
+    wide_trial(block, (HOME_SLOT - 32) / 2, HOME_SLOT - 32);
+    moves.push_back(HOME_SLOT - 32);
+    first_steps.push_back((HOME_SLOT - 32) / 2);
+    trial_block.push_back(block);
+    block += 3;
+    waves[0].step_delay(0.3);
+    wide_trial(block, 16 * (MOVE_BOUND / 32), MOVE_BOUND);
+    moves.push_back(MOVE_BOUND);
+    first_steps.push_back(16 * (MOVE_BOUND / 32));
+    trial_block.push_back(block);
     wait_carrier_blocks(0, block + 6);
     quiesce();
     check_all_registers();
 
     // every trial against the model's record of the history the port showed
     if (outcomes.live.size() != 1) fail($sformatf("%0d histories still fit the port", outcomes.live.size()));
-    trial_block.push_back(block);
     on_time_move = -1;
     held_move = -1;
-    for (int k = 0; k <= moves.size(); k++) begin
+    foreach (moves[k]) begin
       block = trial_block[k];
-      move = k < moves.size() ? moves[k] : MOVE_BOUND;
+      move = moves[k];
       prior = wide_pass(block - 2);
       tested = wide_pass(block);
       moved = wide_pass(block + 2);
       after = wide_pass(block + 4);
-      steps = k < moves.size() ? "one step" : "two steps";
+      steps = first_steps[k] == 0 ? "one step" : $sformatf("two steps (%0d first)", first_steps[k]);
       outcome = moved.held ? "held" : "in time";
+      if (tested.adjust == 1) outcome = {outcome, $sformatf(", extra beat in block %0d", block)};
       $display("b2: move of %0d slots in %s, block %0d: pair of block %0d, %s", move, steps, block + 2,
                moved.pair_block, outcome);
       if (tested.next_slope == prior.next_slope)
@@ -1863,14 +1893,38 @@ module chan_tb;
           fail($sformatf("block %0d held a pair other than that of block %0d", block + 2, block - 2));
         if (after.held || after.pair_block != block + 2 || after.slope != moved.next_slope)
           fail($sformatf("block %0d did not apply the update of block %0d", block + 4, block + 2));
-        if (held_move < 0 && k < moves.size()) held_move = move;
+        if (first_steps[k] == 0 && (held_move < 0 || move < held_move)) held_move = move;
       end else begin
         if (moved.pair_block != block || moved.slope != tested.next_slope)
           fail($sformatf("block %0d did not apply the update of block %0d", block + 2, block));
-        if (k < moves.size()) on_time_move = move;
+        if (first_steps[k] == 0 && move > on_time_move) on_time_move = move;
       end
       if (moved.held && move <= MOVE_BOUND)
         fail($sformatf("a move of %0d slots held the earlier pair, against a bound of %0d", move, MOVE_BOUND));
+      if (first_steps[k] > 0 && !moved.held && held_move >= 0 && move >= held_move)
+        fail($sformatf("a net move of %0d slots in two steps was in time, though one of %0d in one step held",
+                       move, held_move));
+
+      // The wrap's trial. Block b's window count differs from that of b-2 only if b-1 and b
+      // together wrap, and the pair held in b+2 must leave the window step to b+3.
+      if (k == wrap_trial) begin
+        next = wide_pass(block + 3);
+        direction = tested.wrap > 0 ? "up" : "down";
+        $display("b2: wrap %s in the update of block %0d, window step %0d in block %0d and %0d in block %0d",
+                 direction, block, moved.adjust, block + 2, next.adjust, block + 3);
+        if (tested.wrap == 0 || wide_pass(block - 1).wrap != 0 || wide_pass(block + 1).wrap != 0)
+          fail($sformatf("the update of block %0d is not the one wrap of blocks %0d to %0d, so the trial tells nothing",
+                         block, block - 1, block + 1));
+        if (!moved.held)
+          fail($sformatf("the move of %0d slots after the wrap in block %0d was in time, so the held window count goes untested",
+                         move, block));
+        if (moved.adjust != 0 || next.adjust != tested.wrap)
+          fail($sformatf("blocks %0d and %0d did not take the window step of block %0d's wrap after the held pair",
+                         block + 2, block + 3, block));
+      end
+      if (k == extra_trial && tested.adjust != 1)
+        fail($sformatf("block %0d has no extra beat, so the move of %0d slots misses the bound's worst case",
+                       block, move));
     end
     if (on_time_move < 0 || held_move < 0 || held_move < on_time_move)
       fail("the moves did not bracket the loop's latency");
@@ -1878,6 +1932,19 @@ module chan_tb;
       fail($sformatf("no move within 32 slots over the bound of %0d held the earlier pair", MOVE_BOUND));
     $display("b2: measured loop latency L = %0d to %0d cycles (in time at a move of %0d, held at %0d)",
              2 * SLOTS + 1 - held_move, 2 * SLOTS - on_time_move, on_time_move, held_move);
+  endtask
+
+  // carrier 0 down by first_step slots in block b+1 (none for 0), by move in b+2, home in b+3
+  task automatic wide_trial(input int block, input int first_step, input int move);
+    int passes;
+    if (first_step > 0) begin
+      await_pass_count(block + 1, passes);
+      write_desc_at(0, desc_word(1, 1, 5, 700, plan_start[0] - first_step), block + 1);
+    end
+    await_pass_count(block + 2, passes);
+    write_desc_at(0, desc_word(1, 1, 5, 700, plan_start[0] - move), block + 2);
+    await_pass_count(block + 3, passes);
+    write_desc_at(0, plan_desc(0, 1), block + 3);
   endtask
 
   // carrier 0's pass of a block in the one history left
