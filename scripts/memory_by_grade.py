@@ -5,7 +5,9 @@ Usage: memory_by_grade.py LOG [SECONDS]
 
 Every SECONDS (10) the resident memory of every process is summed by the
 configuration that make names in its environment (GRADE=... in MAKEFLAGS),
-and a line with those sums and the machine's used memory is appended to LOG.
+or else in that of its nearest ancestor that has one, since sign-off starts
+its tools with an environment of its own. A line with those sums and the
+machine's used memory is appended to LOG.
 The script ends when its parent ends or on SIGTERM, and then appends the peak
 of each configuration and of the machine, with the time at which each peak
 was seen. A sample that can't be read ends the script with an error.
@@ -54,14 +56,29 @@ def machine_used_kib():
     return fields["MemTotal"] - fields["MemAvailable"]
 
 
+def parent_of(pid):
+    try:
+        with open(f"/proc/{pid}/stat") as handle:
+            fields = handle.read().rsplit(")", 1)[1].split()
+    except (FileNotFoundError, ProcessLookupError):
+        return None
+    return fields[1]
+
+
 def sample():
+    pids = [entry for entry in os.listdir("/proc") if entry.isdigit()]
+    own = {pid: grade_of(pid) for pid in pids}
+    parents = {pid: parent_of(pid) for pid in pids}
     by_grade = {}
-    for entry in os.listdir("/proc"):
-        if not entry.isdigit():
-            continue
-        grade = grade_of(entry)
+    for pid in pids:
+        ancestor = pid
+        seen = set()
+        while ancestor in own and own[ancestor] is None and ancestor not in seen:
+            seen.add(ancestor)
+            ancestor = parents.get(ancestor)
+        grade = own.get(ancestor)
         if grade is not None:
-            by_grade[grade] = by_grade.get(grade, 0) + resident_kib(entry)
+            by_grade[grade] = by_grade.get(grade, 0) + resident_kib(pid)
     return by_grade, machine_used_kib()
 
 
