@@ -435,10 +435,11 @@ where it matters.
        broken: the weighting pass holds the slope taken with the window count
        at the carrier's first slot (eco/chan_512_slope_hold.patch), so the
        carrier keeps the earlier pair for that block.
-     - bench ``b2`` at 512 points: net moves at the bound in one and in two
-       steps (432 slots in time), and moves over it (448 in time, 464 and 480
-       holding the earlier pair); on the RTL without the patch ``b2`` fails at
-       464 (run 24); the window half of the kept pair is not yet checked (B1)
+     - bench ``b2`` at 512 points: moves of 416 to 448 slots in one step in
+       time, 464 holding the earlier pair across a wrap of the loop, the bound
+       in one step with an extra beat and in two steps in time, and 480 in two
+       steps holding the earlier pair; on the RTL without the patch ``b2``
+       fails at the 464-slot move (runs 24 and 26)
    * - D2
      - A release run of four configurations can run out of memory: run 23
        peaked at 43.9 GB of 48 GB when ``chan``'s faults step met
@@ -447,9 +448,11 @@ where it matters.
      - ``make signoff`` runs two lanes of two configurations, and a lock keeps
        every other configuration's sign-off and checks from running beside
        ``chan``'s sign-off; each configuration's peak memory and times are
-       recorded.
-     - the release run of all four configurations, whose record gives each
-       one's peak memory and time: not made yet
+       recorded. Open: in run 25 nothing of the release ran beside
+       ``chan``'s sign-off, yet the machine peaked at 46.8 GB in its faults
+       step, so ``chan`` alone leaves almost no room; the sampler missed
+       sign-off's tools and was mended after the run (not yet measured).
+     - run 25 (times and machine peaks; memory by configuration undercounted)
    * - D3
      - The plan's change table called the IFFT's 128-sample line a 128x64;
        it is a fakeregfile_64x64, two samples a word.
@@ -556,10 +559,17 @@ where it matters.
        held the slope but took the new window count would pass. The bound's
        worst case (an extra beat in block b) is not run either.
      - serious
-     - Open. A trial timed on a wrap of carrier 0 was written, but the carrier
-       did not wrap within 40 blocks at its signal level and loop gains, so
-       the bench keeps the trials without it.
-     - not covered
+     - Carrier 0 runs at 12,000 with a weight scale of 2.6, so that its loop
+       follows a delay step within a few blocks (at 5,000 it never wrapped). A
+       step of −0.6 samples wraps it up, and a move of 464 slots two blocks
+       later must hold the pair of block b−2, whose window count is not that
+       of b. The run fails unless b's update is the one wrap of b−1 to b+1,
+       the move holds and the window step comes in b+3. The next trial moves
+       by the bound with the wrap's extra beat in its block b and must be in
+       time. An RTL that takes the window count at a carrier's last slot
+       passes the earlier bench and fails this one in block 24. Only a wrap
+       up is run, not a wrap down.
+     - bench ``b2`` at 512 points (run 26)
    * - B2
      - The printed latency bracket was one cycle off, and the expectation at
        each trial comes from the model's fitted store delay, so the bracket
@@ -592,13 +602,16 @@ where it matters.
      - The two-step trial has no step of the delay before it, and no net move
        over the bound in two steps is run.
      - minor
-     - Open, with B1.
-     - not covered
+     - Each two-step trial follows a delay step, and a net move of 480 slots
+       as 240 and 240 must hold, since 464 in one step held.
+     - bench ``b2`` at 512 points (run 26)
    * - B7
      - The twelve runs at 512 points take 36 to 38 s of the 40 s allowed.
      - minor
-     - Nothing was added to them; listed as open.
-     - sign-off's bench check
+     - Not seen again: they took 21.0 s in run 25 and 24.2 s with the added
+       ``b2`` trials in run 26, on a loaded machine. The added trials replace
+       two one-step moves and cost about 3% of ``b2``'s cycles.
+     - sign-off's bench check (runs 25 and 26)
    * - B8
      - ``widest_mbaud`` follows from the block time, so its bound of 132
        cannot fail unless the block time does.

@@ -34,6 +34,10 @@ r23 (run 23, chan)         SIGNOFF PASS        +57.8      0         +5.5 FF     
 r23 (run 23, chan_lp)      SIGNOFF PASS        +43.3      0         +5.0 FF     15        0    11,533 µm² of cells
 r23 (run 23, chan_1188)    SIGNOFF PASS        +45.1      0         +3.2 FF     3         0    11,658 µm² of cells
 r24 (run 24, chan_512)     SIGNOFF PASS        +50.0      0         +4.9 FF     1         0    12,405 µm² of cells
+r25 (run 25, chan)         SIGNOFF PASS        +57.8      0         +5.5 FF     3         0    11,439 µm² of cells
+r25 (run 25, chan_lp)      SIGNOFF PASS        +43.3      0         +5.0 FF     15        0    11,533 µm² of cells
+r25 (run 25, chan_1188)    SIGNOFF PASS        +45.1      0         +3.2 FF     3         0    11,658 µm² of cells
+r25 (run 25, chan_512)     SIGNOFF PASS        +50.0      0         +4.9 FF     1         0    12,405 µm² of cells
 =========================  ==================  =========  ========  ==========  ========  ===  ===================
 
-WNS and hold of r03 are the flow's own at global route; from r04 on they are sign-off's (setup at SS, hold at FF). Up to run 11 the overflow column gives what each record states. From run 12 on it is the global router's last count of overflowing tracks: 3 for the released layout of runs 12 to 14, which runs 19, 20, 22 and 23 rebuilt, 3 for the grade's layout of runs 18 to 20 (rebuilt in runs 22 and 23), and 15 for run 21 (rebuilt in runs 22 and 23), and 1 for run 24. In rebuilds of these layouts the router's final congestion report showed none for the released layout and for run 21, and 3 for the grade's. Detailed routing left no violation in any of them. Each run has its record beside this table.
+WNS and hold of r03 are the flow's own at global route; from r04 on they are sign-off's (setup at SS, hold at FF). Up to run 11 the overflow column gives what each record states. From run 12 on it is the global router's last count of overflowing tracks: 3 for the released layout of runs 12 to 14, which runs 19, 20, 22, 23 and 25 rebuilt, 3 for the grade's layout of runs 18 to 20 (rebuilt in runs 22, 23 and 25), 15 for run 21 (rebuilt in runs 22, 23 and 25), and 1 for run 24 (rebuilt in run 25). Run 26 ran only the sign-off steps that read the bench and has no row. In rebuilds of these layouts the router's final congestion report showed none for the released layout and for run 21, and 3 for the grade's. Detailed routing left no violation in any of them. Each run has its record beside this table.

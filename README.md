@@ -19,19 +19,36 @@ of its own.
 
 ![routed layout, releases 1.0 and 1.1, supply straps left out](runs/layout.png)
 
-## Release 1.4, in progress
+## Since release 1.4
 
-Release 1.4 adds the wideband derivative `chan_512`. It is signed off on its
-own (run 24, runs/r24_wideband_first_layout.rst): built in the development
-build folder from commits 3893ab5 to 7af8892, it ended in **SIGNOFF PASS** on
-its first layout, with every released target held, the die at 37,987 µm²
-against the goal of 38,500 µm², the widest carrier at 132.81 Mbaud against at
-least 132, and every one of the project's own checks passed. The figures in
-its column below come from run 24, and the bench figures from the bench as
-committed, run on its own after the last change to it (the same record). The
-release run, `make signoff` with
-all four configurations from a clean checkout, has not been made yet, so
-release 1.4 is not named; releases 1.1 to 1.3 stand as below.
+- The bench's `b2` run at 512 points holds a pair across a wrap of the loop,
+  so that the held window count differs from the new one, moves by the bound
+  with an extra beat in the block, and moves 480 slots net in two steps
+  (commit 60e87ec). Run 26 (runs/r26_bench_wrap_trials.rst) ran every
+  sign-off step that reads the bench on all four configurations with it.
+- The interface, integration notes and specification state the register
+  port's acknowledge in both modes, the shortest `rst_n` pulse, resets in
+  scan capture, the pass's latency from the west port and the signal at
+  which the loop's tracking figure holds (commit 18a6b1b). Nothing that the
+  build reads changed.
+- The release's memory sampler counts sign-off's tools for their
+  configuration (commit 4a15b6e).
+
+## Release 1.4
+
+Release 1.4 adds the wideband derivative `chan_512` beside releases 1.1 to
+1.3, at commit b9da296. Its release run is run 25
+(runs/r25_release_1_4.rst): `make signoff` from a clean checkout of that
+commit with an empty HOME, which exited without error after 159 minutes. It
+built all four configurations to GDS, the released three to the last byte of
+their earlier DEFs and `chan_512` to the picture and figures of its first
+layout (run 24, runs/r24_wideband_first_layout.rst). All four ended in
+**SIGNOFF PASS** with sign-off's lock check passed, so runs/signoff.csv did
+not move; each wrote and read back its hand-off views and passed every one of
+the project's own checks. `chan_512` holds every released target, with the
+die at 37,987 µm² against the goal of 38,500 µm² and the widest carrier at
+132.81 Mbaud against at least 132. The figures in its column below come from
+runs 24 and 25, which agree.
 
 Changes since release 1.3:
 
@@ -99,7 +116,7 @@ Changes since release 1.2:
   views: 27 mW of the released block's SRAM power is the requirement's 1.5 mW
   per SRAM, which sign-off adds, not the views.
 
-| Target | Limit | `chan`, 1.0625 GHz (run 14) | `chan_1188`, 1.1875 GHz (run 19) | `chan_lp`, 1.0625 GHz (run 21, repeated by runs 22 and 23) | `chan_512`, 512 points, 1.0625 GHz (run 24) |
+| Target | Limit | `chan`, 1.0625 GHz (run 14) | `chan_1188`, 1.1875 GHz (run 19) | `chan_lp`, 1.0625 GHz (run 21, repeated by runs 22, 23 and 25) | `chan_512`, 512 points, 1.0625 GHz (run 24, repeated by run 25) |
 |---|---|---|---|---|---|
 | Power at the sustained workload | `chan_lp`: ≤ 100 mW | 141.9 mW | 158.4 mW | 89.2 mW | 151.7 mW (recorded, not bounded) |
 | Throughput, sustained workload | ≤ 1,024 clk_core cycles per block | 1,024 | 1,024 | 1,024 | 1,024 |
@@ -129,7 +146,7 @@ Changes since release 1.2:
 Power at the sustained workload by part, in mW, from sign-off (the SRAMs'
 views are typical only, so every figure that rests on them is an estimate):
 
-| Part | `chan` (run 14) | `chan_1188` (run 19) | `chan_lp` (runs 21 to 23) | `chan_512` (run 24) |
+| Part | `chan` (run 14) | `chan_1188` (run 19) | `chan_lp` (runs 21 to 23) | `chan_512` (runs 24 and 25) |
 |---|---|---|---|---|
 | Standard cells: clock / sequential / combinational | 7.1 / 18.1 / 7.2 | 8.0 / 20.1 / 8.1 | 6.8 / 18.1 / 7.2 | 7.7 / 19.4 / 7.7 |
 | SRAMs, from their views | 82.5 | 92.0 | 30.1 | 88.4 |
@@ -238,10 +255,12 @@ Open or weak:
   insertion delays lean long, and their hold figures at FF a few ps high.
 - DRC, LVS and the netlist-to-RTL equivalence leave out what the targets table
   says beside them.
-- The release's two lanes fit this machine's memory with little room:
-  `make signoff` peaked at 43.9 GB of 47 GB in run 23, when `chan`'s faults
-  step (five simulator models, about 35 GB) met `chan_lp`'s own checks, so
-  nothing else may run beside it on a machine of this size.
+- The release run fits this machine's memory with almost no room: in run 25
+  the lock kept every other sign-off away from `chan`'s, yet the machine
+  peaked at 46.8 GB of 47 GB during `chan`'s faults step, with only a bench
+  task on one core beside it, and at 42.7 GB with two other sign-offs side by
+  side (review finding D2). Run 25's memory by configuration undercounts
+  sign-off's tools; the mended sampler is not yet measured in a release run.
 - Hold at FF inside the block keeps 3.2 to 7.2 ps, which is of the size by
   which a top's flat timing has been seen to read a block's hold worse than
   the block alone (doc/integration.rst); the block was not timed inside a top.
@@ -249,23 +268,22 @@ Open or weak:
   grade shares its RTL and the low-power and 512-point copies take the timing
   loop unchanged; CI runs coverage and mutants in the released configuration
   only, and the bench on all three RTLs.
-- Release 1.4 is not made: `make signoff` with all four configurations from a
-  clean checkout has not been run, so the lock schedule and its memory peaks
-  (review finding D2) are not yet measured. `chan_512` was signed off from the
-  development build folder (run 24), with the bench as it then stood; the
-  committed bench was run again on its own with the same results.
+- Release 1.4's sign-off ran the bench of commit b9da296; the `b2` trials
+  added after it passed every step that reads the bench in run 26, which is
+  not a whole sign-off run.
 - `chan_512`'s rule on moves rests on the loop latency measured on the
   arrangements of a probe and of the bench (at most 1,601 cycles, for the
   512-point carrier itself); a move of 432 slots stays in time up to 1,616,
   and the plan's budget for arrangements not measured is 1,688. A move that is
   late keeps the carrier on the earlier slope for one block and loses no
   symbol.
-- `chan_512`'s bench checks the rule on moves without a wrap or an extra beat
-  in the trials, so the window count half of the kept pair is not yet checked
-  (doc/design_review.rst, B1), nor a net move over the bound in two steps.
-- `chan_512`'s twelve bench runs take 36 to 39 s of the 40 s that sign-off
-  allows for them together, depending on the machine's load, and its hold at FF keeps 4.9 ps in `func` at a scan
-  input's port budget.
+- `chan_512`'s bench holds a pair across a wrap up only; a held pair across a
+  wrap down (a beat left out) is not run (doc/design_review.rst, B1). The
+  outcomes of its moves come from the model's fitted store delay, with about
+  15 cycles of margin at the bound with an extra beat.
+- `chan_512`'s twelve bench runs took 21.0 s (run 25) and 24.2 s with the
+  added trials (run 26) of the 40 s that sign-off allows for them together,
+  and its hold at FF keeps 4.9 ps in `func` at a scan input's port budget.
 
 ## Using it
 
