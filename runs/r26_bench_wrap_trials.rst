@@ -81,3 +81,13 @@ Which outcome each move gets comes from the model's fitted store delay; the
 bound with an extra beat keeps about 15 cycles of it. Coverage was not run
 again for ``chan_1188`` and ``chan_lp``, whose RTL runs the same bench code as
 ``chan``'s at 256 points.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 06b8045 (this record's first commit),
+with an empty HOME, passed in 703 s (11.7 minutes), inside the 20-minute aim
+on this machine: the released bench with coverage and mutants, the bench on
+the low-power and 512-point RTL, and for each of the four configurations the
+flow through placement, the floorplan check, early sign-off and the
+equivalence of its placed netlist (EQUIVALENT, exit 0, four times).
