@@ -314,8 +314,8 @@ With the loop enable clear, τ, integ, w, the run count, the lock bit and the sl
 state hold, while prev and ``ERROR`` are still updated, and the slope of the held
 τ is stored with the held w under the block's parity. Two blocks after the loop
 enable is cleared both parities therefore hold the same slope and w.
-The loop gains and lock settings are taken as they stand when the carrier's last
-beat passes.
+The loop gains and lock settings are taken as they stand at the clk_div4 edge that
+puts the carrier's last beat on the east port.
 
 Window adjustment
 -----------------
